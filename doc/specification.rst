@@ -1,0 +1,440 @@
+.. ======================================================================
+.. specification.rst : Hawkbit-TAC design specification
+.. ======================================================================
+
+=====================================
+Hawkbit-TAC design specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Hawkbit-TAC removes thermal-asperity baseline shifts from a captured
+read-channel window before the LDPC detector sees it. The block
+``hawkbit_tac`` is one flat ASAP7 macro clocked at 1.1 GHz (909 ps), with
+four 8-bit samples per cycle (4.4 GS/s). The SoC places two copies, one per
+actuator.
+
+When the front end flags an asperity, up to 8,192 raw samples around the
+flag are captured into four raw SRAMs. A retry runs four passes over the
+captured window. Each pass subtracts the current baseline estimate,
+equalizes with five taps and slices. In passes 1 to 3 the decisions rebuild
+the pulse response, the rebuild is removed from the raw samples, and the
+remainder is summed eight samples to a point. The points carry the whole
+baseline, not the error left by the previous estimate. They feed ``LANES``
+fit lanes, each of which accumulates least-squares sums for one candidate
+decay. At the end of the pass the solver picks the lane with the least
+residual energy and solves its offset and amplitude, which replace the
+estimate for the next pass. Pass 4 runs the same sample path with erasure
+marking and writes 6-bit soft samples and marks into four output SRAMs,
+which drain to the detector on an AXI4-Stream.
+
+The baseline model is an offset over the whole window plus one exponential
+that is zero before the onset point and starts at 1.0 there. The onset
+point is the point that holds the flagged beat.
+
+The following figures are fixed by this specification.
+
+.. table::
+
+   =================================== ===============================
+   Figure                              Value
+   =================================== ===============================
+   Core clock ``clk``                  909 ps (1.1 GHz)
+   Register clock ``csr_clk``          1,818 ps, synchronous to ``clk``
+   Samples per cycle                   4 (one capture beat)
+   Window length W                     1,024 to 8,192, multiple of 64
+   Fit lanes ``LANES``                 4 to 8 (see section 6.4)
+   Correction latency                  section 5.9, at most 18 cycles
+   Four passes of a full window        at most 8,800 cycles
+   Solver                              at most 128 cycles per pass
+   =================================== ===============================
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk`` clocks every core unit: capture, the sample path, the fit lanes,
+the solver, both buffers and the sequencer. ``csr_clk`` clocks the AXI4-Lite
+slave and the register file. It is divided from ``clk`` upstream, and its
+rising edges are aligned with every second rising edge of ``clk``. The two
+clocks are timed as synchronous, so every path between them is a single
+``clk`` cycle (909 ps) with no synchronizer. The skew between the two clock
+pins at the block boundary must stay within the limit given in the
+integration notes of the interface description; the block's constraints add
+it to the uncertainty of every path between the clocks.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-stage synchronizer (``tac_reset_sync``) clocked by its own domain.
+Every other flip-flop uses the synchronized reset synchronously. Datapath
+registers carry no reset, and their valid bits do. Each clock gate's enable
+is ORed with its domain's synchronized reset, so that registers behind a
+closed gate still see the reset. In ``scan_mode`` the synchronized resets
+are replaced by the raw pins, so that the tester controls them. SRAM
+contents survive every reset.
+
+The minimum reset lengths are set by the synchronizer (2 cycles), the clock
+gate's latch (1 cycle), and the crossing of the reset state to the other
+domain (2 ``clk`` cycles).
+
+.. table::
+
+   ============= ============================== =============================
+   Reset         Minimum length                 Clears
+   ============= ============================== =============================
+   ``rst_n``     8 ``clk`` cycles               core state, capture, passes,
+                                                solver, drain, ``det_`` stream
+   ``csr_rst_n`` 8 ``csr_clk`` cycles           register file, AXI4-Lite
+                                                channels, interrupt
+   ============= ============================== =============================
+
+A reset of one domain alone behaves as follows.
+
+* ``rst_n`` alone ends capture, any pass or solve, and the drain. The window
+  held, the estimate and the output buffer's contents are lost (the SRAMs
+  keep their data, but no window is marked valid). ``det_tvalid`` falls in
+  the cycle after the synchronized reset is asserted, so a packet in
+  progress ends without ``det_tlast``. Configuration registers keep their
+  values, and the core copies them again at the next arm or retry command.
+  While the core is in reset, ``STATUS.CORE_RESET`` reads 1 and a write to
+  ``CMD`` is answered with SLVERR and has no effect.
+* ``csr_rst_n`` alone returns every register to its reset value and clears
+  the AXI4-Lite channels and ``csr_irq``. The core carries on: a capture,
+  retry or drain in progress completes with the shadow values it loaded.
+  No command is replayed or invented, because while either reset is
+  asserted the core's copy of each command toggle follows the toggle.
+
+Modes
+-----
+
+.. table::
+
+   ========= =========== ============= =====================================
+   Mode      ``scan_en`` ``scan_mode`` Clocks
+   ========= =========== ============= =====================================
+   ``func``  0           0             ``clk`` 909 ps, ``csr_clk`` 1,818 ps
+   ``shift`` 1           1             both at 100 MHz (10 ns)
+   ========= =========== ============= =====================================
+
+In ``shift`` the upstream divider of ``csr_clk`` must be bypassed, so that
+both clocks run at the tester's rate.
+
+Memories and addressing
+=======================
+
+Banks
+-----
+
+The eight memories are the platform's ``fakeram_256x64`` (single port,
+256 words of 64 bits, 218 ps clock to output in its typical view), each
+behind the wrapper ``tac_sram_256x64``. A 64-bit word holds eight samples,
+sample 0 in bits 7:0.
+
+.. table::
+
+   ===================== ===================== ===================================
+   Instances             Contents              Word mapping
+   ===================== ===================== ===================================
+   ``u_raw_bank[0:3]``   raw samples, 8 bits   ring word r: bank r mod 4, row r / 4
+   ``u_out_bank[0:3]``   soft sample and mark  window word w: bank w mod 4, row w / 4
+   ===================== ===================== ===================================
+
+Capture and the ring
+--------------------
+
+The raw buffer is a ring of 1,024 words (8,192 samples). When the arm
+command is taken, capture loads the programmed window length W and
+post-trigger count PT into its own registers, sets the ring write pointer
+to word 0 and the sample count T to 0, and raises ``cap_tready``. Every
+beat offered while armed is written; two beats form one 64-bit word, which
+is written when its second beat arrives.
+
+The first beat with ``cap_tuser`` = 1 is the flagged beat. Its first sample
+has the count F (a multiple of 4). Later flags in the same capture are
+ignored. Capture then takes PT more samples and stops at the next word
+boundary, so the stop count is T = F + 4 + PT, rounded up to a multiple of
+8. If T is less than W at that point, capture continues to the next
+multiple of 64 samples. The window is then:
+
+.. table::
+
+   ============ ======================= ===============================
+   Case         Length L                First sample (count since arm)
+   ============ ======================= ===============================
+   T >= W       W                       T - W
+   T < W        T (a multiple of 64)    0
+   ============ ======================= ===============================
+
+The window therefore never starts before the arming point, never drops the
+flagged beat, and is at least 64 samples long. The start ring word is
+(first sample / 8) mod 1,024, and the onset point is
+P0 = (F - first sample) / 8, rounded down. L, the start word and P0 are
+held and reported in ``WIN_LENGTH``, ``WIN_START`` and ``WIN_ONSET``. PT
+must be a multiple of 8 and less than W; the register file enforces this
+(section 7 of the interface description). ``cap_tready`` falls in the cycle
+after the last beat of the window has been taken.
+
+Beats offered with ``cap_tready`` low are lost, because the read channel
+cannot stall. Those offered while a window is held (captured, in a retry or
+waiting for a retry) are counted in ``LOST_BEATS``.
+
+Passes and the output buffer
+----------------------------
+
+Each pass reads the window's words in order, starting at the start ring
+word and wrapping at word 1,024, one word every second cycle. Window word
+w is written to the output buffer at bank w mod 4, row w / 4. Samples
+beyond either end of the window read as zero in every look-ahead and
+look-behind. The drain reads the output buffer from word 0 after pass 4 has
+written its last word. Pass 4 of the next window waits while a drain is
+still running.
+
+Sample path and fit arithmetic
+==============================
+
+Notation
+--------
+
+x[n] is the raw sample n of the window (8-bit two's complement,
+0 <= n < L). Points are indexed p = n / 8, so a window has M = L / 8
+points. rne(v, k) is v / 2^k rounded to the nearest integer, ties to even,
+for a signed integer v and k >= 1:
+
+.. code-block:: text
+
+   q = floor(v / 2^k)
+   r = v - q * 2^k
+   rne(v, k) = q + 1   if r > 2^(k-1), or r = 2^(k-1) and q is odd
+             = q       otherwise
+
+sat_b(v) clamps v to the b-bit two's complement range
+[-2^(b-1), 2^(b-1) - 1]. Every narrowing below is one of these two.
+
+Formats
+-------
+
+.. table::
+
+   ===================== ========== =========================== ===================
+   Quantity              Bits       Format                      Range
+   ===================== ========== =========================== ===================
+   raw sample x          8          signed integer              -128 to 127
+   offset ``ofs``        16         signed, 4 fraction bits     +-2,048 LSB
+   amplitude ``amp``     16         signed, 4 fraction bits     +-2,048 LSB
+   decay d               18         unsigned, 18 fraction bits  0 to 1 - 2^-18
+   basis e               18         unsigned, 17 fraction bits  0 to 1.0
+   corrected sample c    10         signed integer              -512 to 511
+   equalizer tap t       8          signed, 6 fraction bits     -2.0 to 1.98
+   equalizer output y    20         signed, 6 fraction bits
+   pulse tap g           8          signed integer              -128 to 127
+   residual u            12         signed integer
+   point v               15         signed integer
+   fit basis e_f         12         unsigned, 11 fraction bits  0 to 1.0
+   soft sample s         6          signed integer              -32 to 31
+   error q               8          signed integer              -128 to 127
+   window energy E16     19         unsigned integer
+   lane sums             40         see section 4.7
+   ===================== ========== =========================== ===================
+
+Basis recursion
+---------------
+
+The basis for decay d over points p of the window is
+
+.. code-block:: text
+
+   e[p] = 0                      p < P0
+   e[P0] = 2^17                  (1.0)
+   e[p+1] = rne(e[p] * d, 18)    p >= P0
+
+The product is 36 bits. Because d < 1.0 the basis never exceeds 2^17. The
+baseline generator runs this recursion with the estimate's decay, and each
+fit lane runs it with its own candidate decay.
+
+Baseline subtraction
+--------------------
+
+For every sample n in point p:
+
+.. code-block:: text
+
+   b[n] = ofs + rne(amp * e[p], 17)          (4 fraction bits)
+   c[n] = sat_10(x[n] - rne(b[n], 4))
+
+The estimate (``ofs``, ``amp``, d) is set to zero when the retry command is
+taken, so pass 1 always sees c[n] = x[n]. It is replaced after passes 1 to 3
+by the solver (section 4.8), or kept when no lane qualifies. A previous
+window's estimate therefore never reaches a new window.
+
+Equalizer and slicer
+--------------------
+
+.. code-block:: text
+
+   y[n] = sum over j = 0..4 of t_j * c[n + j - 2]      c[m] = 0 outside 0 <= m < L
+   a[n] = +1 if y[n] >= 0, else -1
+   s[n] = sat_6(rne(y[n], 8))
+
+The equalizer output carries 6 fraction bits, so s[n] counts steps of
+4 LSB. t_2 is the main tap.
+
+Erasure marks (pass 4)
+----------------------
+
+With the slicer level lambda (8-bit unsigned, in LSB) and the erasure
+threshold theta (20-bit unsigned):
+
+.. code-block:: text
+
+   err[n] = y[n] - a[n] * lambda * 64
+   q[n]   = sat_8(rne(err[n], 6))
+   sq[n]  = q[n] * q[n]                              (15 bits)
+   E16[n] = sum over m = n-8..n+7 of sq[m]           sq[m] = 0 outside 0 <= m < L
+   mark[n] = 1 if E16[n] > theta, else 0
+
+The output byte of sample n is {0, mark[n], s[n]}. In passes 1 to 3 the
+output buffer is not written.
+
+Pulse rebuild and points (passes 1 to 3)
+----------------------------------------
+
+.. code-block:: text
+
+   r[n] = sum over j = 0..4 of g_j * a[n + j - 2]      a[m] = 0 outside 0 <= m < L
+   u[n] = x[n] - r[n]
+   v[p] = sum over i = 0..7 of u[8p + i]
+
+The point uses the raw sample, not the corrected one, so it holds the whole
+baseline and the fit in every pass is of the full model. |v| stays below
+8 x 768 = 6,144, so 15 bits hold it.
+
+Fit lanes
+---------
+
+Lane l holds the candidate decay d_l. For each point of the pass it forms
+its basis e[p] (section 4.3), rounds it to the fit basis and accumulates:
+
+.. code-block:: text
+
+   e_f[p] = rne(e[p], 6)                      (12 bits, at most 2^11)
+   S_e   = sum of e_f[p]                      at most 2^21
+   S_ee  = sum of e_f[p]^2                    at most 2^32
+   S_ey  = sum of e_f[p] * v[p]               |S_ey| < 2^35
+
+The products enter the sums exact, at 23 and 26 bits, so the rounding to
+at most 30 bits before accumulation costs nothing here. All three sums are
+40-bit registers, and 1,024 points at full scale cannot overflow them. The
+residual unit keeps the shared sums, identical for all lanes:
+
+.. code-block:: text
+
+   N    = M                                   at most 1,024
+   S_y  = sum of v[p]                         |S_y| < 2^23
+   S_yy = sum of v[p]^2                       at most 2^36, reported only
+
+Solver
+------
+
+For each lane the solver forms, exactly and in integers,
+
+.. code-block:: text
+
+   DET = N * S_ee - S_e^2                     (>= 0, at most 2^42)
+   SXY = N * S_ey - S_e * S_y                 (|SXY| < 2^45)
+
+The least-squares fit of v[p] by O + A e_f[p] explains
+S_y^2 / N + SXY^2 / (N DET) of the energy. The first term is the same for
+every lane, so the lane with the least residual energy is the one with the
+largest SXY^2 / DET. A lane qualifies when DET > floor * 2^12, where floor
+is the 32-bit ``DET_FLOOR`` register. Lanes are visited in order 0 to
+LANES - 1, and lane i replaces the best lane b only when
+
+.. code-block:: text
+
+   SXY_i^2 * DET_b > SXY_b^2 * DET_i
+
+so a tie goes to the lower lane. If a lane qualifies, the estimate for the
+next pass is, with division rounded half to even:
+
+.. code-block:: text
+
+   ofs = sat_16(rnediv(2 * (S_ee * S_y - S_e * S_ey), DET))
+   amp = sat_16(rnediv(SXY * 2^12, DET))
+   d   = d_b
+
+Here rnediv(a, b) is a / b for b > 0 rounded to the nearest integer with
+ties to even, and the factors scale point units (eight samples, basis
+2^-11) to per-sample units with 4 fraction bits. If no lane qualifies, the
+estimate is kept unchanged, ``FIT_STATUS`` records it, and no division is
+made. Because DET > 0 for any qualifying lane, no division by zero can
+occur.
+
+Correction latency
+------------------
+
+Cycle 0 is the cycle in which the raw read address register holds a word's
+address. The word's soft samples and marks are written into the output
+SRAM at the clock edge that ends cycle LAT, counted for the later quad of
+the word. LAT is fixed. The stage table of section 6.2 gives its value,
+and it must not exceed 18.
+
+Retry schedule
+--------------
+
+.. table::
+
+   =============== =================================== ==================
+   Step            Duration (cycles)                   Notes
+   =============== =================================== ==================
+   pass 1 to 3     2 L / 8 reads + tail + fit drain    lanes active
+   solve           at most 128                         after passes 1 to 3
+   pass 4          2 L / 8 reads + LAT                 erasure active
+   =============== =================================== ==================
+
+For L = 8,192 four passes must finish within 8,800 cycles, measured from
+the cycle the retry command is taken to the output-buffer write of the last
+word of pass 4. ``PERF_RETRY`` reports the measured figure and
+``PERF_LATENCY`` the latency of the last word of pass 4.
+
+Units
+=====
+
+The units below are instantiated by ``hawkbit_tac``. Each is one module
+in one file. Stage tables and logic depth estimates are given per unit in
+section 6.
+
+.. table::
+
+   ====================== ======================================================
+   Module                 Function
+   ====================== ======================================================
+   ``tac_capture``        stream intake, word packing, flag, window rules
+   ``tac_raw_buffer``     ring addressing, bank writes, bank select, word register
+   ``tac_sequencer``      command handling, pass control, read addresses, tags
+   ``tac_baseline``       basis recursion and baseline subtraction
+   ``tac_equalizer``      five taps, four phases, twenty multipliers
+   ``tac_slicer``         decisions and soft samples
+   ``tac_residual``       pulse rebuild, points, shared sums
+   ``tac_erasure``        squared error, 16-sample energy, marks, output word
+   ``tac_fit_lane``       basis recursion and three 40-bit sums, one per lane
+   ``tac_solver``         lane ranking and division for the estimate
+   ``tac_out_buffer``     bank writes, drain reads, skid buffer, stream master
+   ``tac_csr``            AXI4-Lite slave, registers, status, interrupt
+   ``tac_sram_256x64``    SRAM wrapper
+   ``tac_clock_gate``     ICG wrapper, test enable on ``scan_en``
+   ``tac_reset_sync``     two-stage reset synchronizer
+   ====================== ======================================================
+
+.. include:: units/interfaces.rst
+
+Implementation
+==============
+
+.. include:: units/stages.rst

@@ -1,0 +1,122 @@
+.. ======================================================================
+.. interfaces.rst : signals between the units of hawkbit_tac
+.. ======================================================================
+
+Unit interfaces
+---------------
+
+Every unit is clocked by ``clk`` (or its gated copy) and reset by the
+synchronized, active-high ``rst`` of its domain, used synchronously. A
+pulse is high for exactly one cycle. Buses of several fields pack field j
+at bits [w j + w - 1 : w j].
+
+Sequencer to sample path and lanes. ``pass_start`` is high in the cycle
+in which the raw read address register holds word 0 of the pass. Raw word
+k of the pass is then presented on ``rw_*`` with ``rw_valid`` high in cycle
+2 + 2k. After the last word of the window, exactly two pad words follow at
+the same spacing, with ``rw_pad`` high and ``rw_data`` zero; they give the
+look-ahead its zeros and are never written or summed.
+
+.. table::
+
+   ====================== ====== ================= ===================================
+   Signal                 Bits   From              Meaning
+   ====================== ====== ================= ===================================
+   ``cfg_load``           1      sequencer         pulse: retry taken, load shadows
+   ``pass_start``         1      sequencer         pulse: word 0 address registered
+   ``pass_last``          1      sequencer         level: current pass is pass 4
+   ``fit_enable``         1      sequencer         level: current pass is 1 to 3
+   ``onset_point``        10     sequencer         P0, stable from retry to pass 4 end
+   ``rw_valid``           1      raw buffer        word present (one cycle in two)
+   ``rw_data``            64     raw buffer        eight raw samples, sample 0 in 7:0
+   ``rw_index``           10     raw buffer        window word index w
+   ``rw_first``           1      raw buffer        word 0 of the window
+   ``rw_last``            1      raw buffer        last word of the window
+   ``rw_pad``             1      raw buffer        one of the two zero words after it
+   ====================== ====== ================= ===================================
+
+Configuration from the register file, taken into each unit's own shadow
+registers on ``cfg_load`` (window settings into capture on ``arm``):
+
+.. table::
+
+   ====================== ============ ===================================
+   Signal                 Bits         Loaded by
+   ====================== ============ ===================================
+   ``cfg_eq_taps``        5 x 8        equalizer (four copies, one a phase)
+   ``cfg_pulse_taps``     5 x 8        residual
+   ``cfg_slice_level``    8            slicer, erasure
+   ``cfg_erase_thr``      20           erasure
+   ``cfg_decay``          8 x 18       lane l takes field l
+   ``cfg_det_floor``      32           solver
+   ``cfg_window``         8            capture, W / 64 (16 to 128)
+   ``cfg_post_trigger``   10           capture, PT / 8
+   ====================== ============ ===================================
+
+Estimate, from the solver to the baseline generator. The values change only
+between passes, and the baseline generator copies them at ``pass_start``.
+
+.. table::
+
+   ====================== ====== ===================================
+   Signal                 Bits   Meaning
+   ====================== ====== ===================================
+   ``est_offset``         16     ofs, 4 fraction bits
+   ``est_amplitude``      16     amp, 4 fraction bits
+   ``est_decay``          18     d
+   ====================== ====== ===================================
+
+Points and sums. ``pt_valid`` is high once per point, never in two
+consecutive cycles, and points arrive in order 0 to M - 1 in passes 1 to 3
+only. ``pt_first`` marks point 0 and ``pt_last`` point M - 1. Lane sums and
+the shared sums are final at most 8 cycles after ``pt_last``, and hold
+until the next ``pass_start``, which clears them.
+
+.. table::
+
+   ====================== ============= ============ =================================
+   Signal                 Bits          From         Meaning
+   ====================== ============= ============ =================================
+   ``pt_valid``           1             residual     point present
+   ``pt_value``           15            residual     v[p], signed
+   ``pt_first``           1             residual     p = 0
+   ``pt_last``            1             residual     p = M - 1
+   ``sum_n``              11            residual     N
+   ``sum_y``              24            residual     S_y, signed
+   ``sum_yy``             40            residual     S_yy
+   ``lane_se``            LANES x 40    lanes        S_e
+   ``lane_see``           LANES x 40    lanes        S_ee
+   ``lane_sey``           LANES x 40    lanes        S_ey, signed
+   ``lane_decay``         LANES x 18    lanes        each lane's shadow decay
+   ====================== ============= ============ =================================
+
+Solver. ``solve_start`` is given by the sequencer 8 cycles after
+``pt_last``. ``solve_done`` follows within 128 cycles, counted from the
+``solve_start`` cycle. The estimate registers are cleared on ``cfg_load``
+and, when a lane qualifies, take the new estimate in the ``solve_done``
+cycle.
+
+.. table::
+
+   ====================== ====== ===================================
+   Signal                 Bits   Meaning
+   ====================== ====== ===================================
+   ``solve_start``        1      pulse from the sequencer
+   ``solve_done``         1      pulse, estimate updated
+   ``solve_fit``          1      a lane qualified in this solve
+   ``solve_lane``         3      winning lane (0 when none qualified)
+   ====================== ====== ===================================
+
+Output word. ``out_we`` is the east-spine write register of the
+correction path. The output buffer presents it to the bank that
+``out_waddr`` selects, and the SRAM takes it at the next clock edge.
+
+.. table::
+
+   ====================== ====== ===================================
+   Signal                 Bits   Meaning
+   ====================== ====== ===================================
+   ``out_we``             1      write one output word (pass 4 only)
+   ``out_waddr``          10     window word index w
+   ``out_wdata``          64     eight bytes {0, mark, s}, sample 0 in 7:0
+   ====================== ====== ===================================
