@@ -380,9 +380,11 @@ Correction latency
 ------------------
 
 Cycle 0 is the cycle in which the raw read address register holds a word's
-address. The word's soft samples and marks are written into the output
-SRAM at the clock edge that ends cycle LAT, counted for the later quad of
-the word. LAT is fixed. The stage table of section 6.2 gives its value,
+address, so the SRAM takes the address at the edge that starts cycle 1 and
+the word register after the bank select is loaded at the edge that starts
+cycle 2. The word's soft samples and marks are written into the output
+SRAM at the clock edge that starts cycle LAT (``out_we`` is high in cycle
+LAT - 1), counted for the later quad of the word. LAT is fixed. The stage table of section 6.2 gives its value,
 and it must not exceed 18.
 
 Retry schedule

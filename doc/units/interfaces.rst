@@ -120,3 +120,74 @@ correction path. The output buffer presents it to the bank that
    ``out_waddr``          10     window word index w
    ``out_wdata``          64     eight bytes {0, mark, s}, sample 0 in 7:0
    ====================== ====== ===================================
+
+Register file and core. The register domain drives only the D inputs of
+core shadow registers, and the core drives only registered status. Both
+are single-cycle synchronous paths between ``csr_clk`` and ``clk``. A
+command is a toggle of ``cmd_toggle`` with ``cmd_code`` held stable from
+the same ``csr_clk`` edge until the next command. Events return as toggles,
+which the register file turns into ``IRQ_STATUS`` bits.
+
+.. table::
+
+   ====================== ====== ============ =============================================
+   Signal                 Bits   From         Meaning
+   ====================== ====== ============ =============================================
+   ``cmd_toggle``         1      csr          flips once per accepted command write
+   ``cmd_code``           2      csr          1 ARM, 2 RETRY, 3 DISARM
+   ``csr_rst``            1      csr sync     register domain in reset (core registers it)
+   ``st_core_reset``      1      core         registered copy of the core reset
+   ``st_state``           3      sequencer    ``STATUS.STATE``
+   ``st_window_valid``    1      sequencer    ``STATUS.WINDOW_VALID``
+   ``st_draining``        1      out buffer   ``STATUS.DRAINING``
+   ``st_fit_failed``      1      sequencer    ``STATUS.FIT_FAILED``
+   ``st_win_length``      14     capture      ``WIN_LENGTH``
+   ``st_win_start``       10     capture      ``WIN_START``
+   ``st_win_onset``       10     capture      ``WIN_ONSET``
+   ``st_lost_beats``      32     capture      ``LOST_BEATS``
+   ``st_fit_status``      12     sequencer    ``FIT_STATUS``
+   ``st_pass_est``        3 x 32 sequencer    ``PASS1_EST`` to ``PASS3_EST``
+   ``st_syy``             40     sequencer    S_yy of the last fit pass
+   ``st_perf_retry``      32     sequencer    ``PERF_RETRY``
+   ``st_perf_latency``    8      sequencer    ``PERF_LATENCY``
+   ``ev_captured``        1      sequencer    toggle: window captured
+   ``ev_done``            1      sequencer    toggle: pass 4 wrote its last word
+   ``ev_drained``         1      out buffer   toggle: last beat of a drain taken
+   ``ev_refused``         1      sequencer    toggle: a command was refused
+   ====================== ====== ============ =============================================
+
+The estimate registers ``est_offset``, ``est_amplitude`` and ``est_decay``
+of the solver are read directly as ``EST_OFFSET``, ``EST_AMPLITUDE`` and
+``EST_DECAY``.
+
+Hierarchy. The top ``hawkbit_tac`` holds every instance below, with these
+names. The SRAM instances are generate blocks named ``u_raw_bank[i]`` and
+``u_out_bank[i]``, each holding a ``tac_sram_256x64`` named ``u_ram``,
+whose ``fakeram_256x64`` is ``u_macro``.
+
+.. table::
+
+   ============================= ====================== ==========================================
+   Instance                      Module                 Clock
+   ============================= ====================== ==========================================
+   ``u_core_reset``              ``tac_reset_sync``     ``clk``
+   ``u_csr_reset``               ``tac_reset_sync``     ``csr_clk``
+   ``u_csr``                     ``tac_csr``            ``csr_clk``
+   ``u_capture``                 ``tac_capture``        ``clk`` through ``u_gate_capture``
+   ``u_raw_buffer``              ``tac_raw_buffer``     ``clk``
+   ``u_sequencer``               ``tac_sequencer``      ``clk``
+   ``u_baseline``                ``tac_baseline``       ``clk``
+   ``u_equalizer``               ``tac_equalizer``      ``clk``
+   ``u_slicer``                  ``tac_slicer``         ``clk``
+   ``u_residual``                ``tac_residual``       ``clk``
+   ``u_erasure``                 ``tac_erasure``        ``clk`` through ``u_gate_erasure``
+   ``u_lane[l].u_fit``           ``tac_fit_lane``       ``clk`` through ``u_lane[l].u_gate``
+   ``u_solver``                  ``tac_solver``         ``clk`` through ``u_gate_solver``
+   ``u_out_buffer``              ``tac_out_buffer``     ``clk`` through ``u_gate_drain``
+   ``u_raw_bank[i].u_ram``       ``tac_sram_256x64``    ``clk``
+   ``u_out_bank[i].u_ram``       ``tac_sram_256x64``    ``clk``
+   ============================= ====================== ==========================================
+
+Each clock gate's enable is ORed with the core reset, and also with
+``cfg_load`` for the lanes and the solver, so that their shadow registers
+load while the rest of the unit is idle.
