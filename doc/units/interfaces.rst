@@ -188,6 +188,6 @@ whose ``fakeram_256x64`` is ``u_macro``.
    ``u_out_bank[i].u_ram``       ``tac_sram_256x64``    ``clk``
    ============================= ====================== ==========================================
 
-Each clock gate's enable is ORed with the core reset, and also with
-``cfg_load`` for the lanes and the solver, so that their shadow registers
-load while the rest of the unit is idle.
+Each clock gate's enable is ORed with the core reset and with
+``cfg_load``, so that registers behind a closed gate still see the reset
+and their shadow registers load while the rest of the unit is idle.
