@@ -134,7 +134,7 @@ Byte strobes apply to the RW registers. Reads of unlisted addresses return
    0x09C   ``FIT_STATUS``    RO     0            pass k (1 to 3) in bits 4k-1:4k-4, {fit, lane[2:0]}
    0x0A0   ``FIT_SYY_LO``    RO     0            S_yy 31:0 of the last fit pass
    0x0A4   ``FIT_SYY_HI``    RO     0            S_yy 39:32
-   0x0A8   ``PERF_RETRY``    RO     0            cycles of the last retry (specification 4.10)
+   0x0A8   ``PERF_RETRY``    RO     0            cycles of the last retry (specification 4.11)
    0x0AC   ``PERF_LATENCY``  RO     0            correction latency of pass 4's last word
    0x0B0   ``LANES``         RO     LANES        number of fit lanes
    0x0C0   ``PASS1_EST``     RO     0            estimate after pass 1: ofs 15:0, amp 31:16

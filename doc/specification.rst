@@ -46,8 +46,8 @@ The following figures are fixed by this specification.
    Register clock ``csr_clk``          1,818 ps, synchronous to ``clk``
    Samples per cycle                   4 (one capture beat)
    Window length W                     1,024 to 8,192, multiple of 64
-   Fit lanes ``LANES``                 4 to 8 (see section 6.4)
-   Correction latency                  section 5.9, at most 18 cycles
+   Fit lanes ``LANES``                 4 to 8, set from the first synthesis
+   Correction latency                  section 4.10, at most 18 cycles
    Four passes of a full window        at most 8,800 cycles
    Solver                              at most 128 cycles per pass
    =================================== ===============================
@@ -178,12 +178,14 @@ flagged beat, and is at least 64 samples long. The start ring word is
 P0 = (F - first sample) / 8, rounded down. L, the start word and P0 are
 held and reported in ``WIN_LENGTH``, ``WIN_START`` and ``WIN_ONSET``. PT
 must be a multiple of 8 and less than W; the register file enforces this
-(section 7 of the interface description). ``cap_tready`` falls in the cycle
+(section 3 of the interface description). ``cap_tready`` falls in the cycle
 after the last beat of the window has been taken.
 
 Beats offered with ``cap_tready`` low are lost, because the read channel
 cannot stall. Those offered while a window is held (captured, in a retry or
-waiting for a retry) are counted in ``LOST_BEATS``.
+waiting for a retry) are counted in ``LOST_BEATS``. A window is held from
+the cycle after its last beat is taken, so every beat offered after the
+stop is counted, flagged or not.
 
 Passes and the output buffer
 ----------------------------
@@ -240,7 +242,7 @@ Formats
    soft sample s         6          signed integer              -32 to 31
    error q               8          signed integer              -128 to 127
    window energy E16     19         unsigned integer
-   lane sums             40         see section 4.7
+   lane sums             40         see section 4.8
    ===================== ========== =========================== ===================
 
 Basis recursion
@@ -270,7 +272,7 @@ For every sample n in point p:
 
 The estimate (``ofs``, ``amp``, d) is set to zero when the retry command is
 taken, so pass 1 always sees c[n] = x[n]. It is replaced after passes 1 to 3
-by the solver (section 4.8), or kept when no lane qualifies. A previous
+by the solver (section 4.9), or kept when no lane qualifies. A previous
 window's estimate therefore never reaches a new window.
 
 Equalizer and slicer
@@ -312,7 +314,7 @@ Pulse rebuild and points (passes 1 to 3)
    v[p] = sum over i = 0..7 of u[8p + i]
 
 The point uses the raw sample, not the corrected one, so it holds the whole
-baseline and the fit in every pass is of the full model. |v| stays below
+baseline and the fit in every pass is of the full model. |v| is at most
 8 x 768 = 6,144, so 15 bits hold it.
 
 Fit lanes
@@ -384,8 +386,8 @@ address, so the SRAM takes the address at the edge that starts cycle 1 and
 the word register after the bank select is loaded at the edge that starts
 cycle 2. The word's soft samples and marks are written into the output
 SRAM at the clock edge that starts cycle LAT (``out_we`` is high in cycle
-LAT - 1), counted for the later quad of the word. LAT is fixed. The stage table of section 6.2 gives its value,
-and it must not exceed 18.
+LAT - 1), counted for the later quad of the word. LAT is fixed. The
+stage tables of section 6 give its value, and it must not exceed 18.
 
 Retry schedule
 --------------
