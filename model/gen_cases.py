@@ -295,7 +295,7 @@ def summary_line(case, result):
 
 def main():
     parser = argparse.ArgumentParser(description="write the Hawkbit-TAC test vectors")
-    parser.add_argument("--lanes", type=int, default=6, help="fit lanes, 4 to 8")
+    parser.add_argument("--lanes", type=int, default=4, help="fit lanes, 4 to 8")
     parser.add_argument("--out", default=DEFAULT_OUT, help="output folder")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()

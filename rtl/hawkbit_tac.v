@@ -3,7 +3,7 @@
 // ======================================================================
 
 module hawkbit_tac #(
-    parameter LANES = 6
+    parameter LANES = 4
 ) (
     input  wire        clk,
     input  wire        csr_clk,

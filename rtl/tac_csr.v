@@ -2,7 +2,7 @@
 // tac_csr.v : AXI4-Lite register file, status and interrupt
 // ======================================================================
 module tac_csr #(
-    parameter LANES = 6
+    parameter LANES = 4
 ) (
     input              csr_clk,
     input              csr_rst,
