@@ -32,7 +32,14 @@
     "data": ["tests/cases"],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=cases +group=1",
+                 "+test=cases +group=2",
+                 "+test=cases +group=3",
+                 "+test=reset +seed=1",
+                 "+test=reset +seed=2",
+                 "+test=handshake +seed=1",
+                 "+test=handshake +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tac_model.py",
