@@ -184,6 +184,11 @@ wire state_done   = (seq_state == STATE_DONE);
 wire take_arm     = cmd_pending & (seq_code_s1 == CODE_ARM) & (state_idle | state_held | state_done);
 wire take_retry   = cmd_pending & (seq_code_s1 == CODE_RETRY) & (state_held | state_done);
 wire take_disarm  = cmd_pending & (seq_code_s1 == CODE_DISARM) & (state_armed | state_trig);
+
+// A csr_rst_n that arrives between the command and the shadow load has
+// already reset the registers, so the retry is dropped and the window
+// stays held.
+wire retry_abort  = seq_cfg_load & seq_csr_rst;
 wire refuse       = cmd_pending & ~take_arm & ~take_retry & ~take_disarm;
 
 // While either reset is asserted the copy follows the toggle, so that no
@@ -212,6 +217,8 @@ always @(posedge clk) begin
         seq_state        <= STATE_IDLE;
     end else if (take_retry) begin
         seq_state        <= STATE_RETRY;
+    end else if (retry_abort) begin
+        seq_state        <= STATE_HELD;
     end else if (capture_ends) begin
         seq_state        <= STATE_HELD;
         seq_window_valid <= 1'b1;
@@ -256,7 +263,7 @@ wire fit_drained = seq_drain_run & (seq_drain_count == 3'd7);
 // for a running drain. Both cases go through the same start term.
 wire [1:0] start_index = (seq_phase == PHASE_SOLVE) ? seq_pass + 2'd1 : seq_pass;
 wire start_ready = (start_index != 2'd3) | ~drain_busy;
-wire start_pass  = ((seq_phase == PHASE_START) & start_ready)
+wire start_pass  = ((seq_phase == PHASE_START) & start_ready & ~retry_abort)
                  | ((seq_phase == PHASE_SOLVE) & solve_done & start_ready);
 
 always @(posedge clk) begin
@@ -266,6 +273,8 @@ always @(posedge clk) begin
     end else if (take_retry) begin
         seq_phase <= PHASE_START;
         seq_pass  <= 2'd0;
+    end else if (retry_abort) begin
+        seq_phase <= PHASE_IDLE;
     end else if (start_pass) begin
         seq_phase <= PHASE_READ;
         seq_pass  <= start_index;
@@ -541,7 +550,7 @@ assign rd_last         = seq_rd_last;
 assign rd_index        = seq_rd_index;
 assign rd_word         = seq_rd_word;
 
-assign cfg_load        = seq_cfg_load;
+assign cfg_load        = seq_cfg_load & ~seq_csr_rst;
 assign pass_start      = seq_pass_start;
 assign pass_last       = seq_pass_last;
 assign fit_enable      = seq_fit_enable;
