@@ -37,13 +37,23 @@ def decay_of(tau):
     return min(round(2 ** 18 * math.exp(-8.0 / tau)), 2 ** 18 - 1)
 
 
-def lane_taus(lanes):
+def grid_shift(case):
+    """Per-case factor on the time constants of the lane grid.
+
+    The grid moves by up to a third of an octave from case to case, so that
+    the shadow decays, and with them the basis recursions, see other digits
+    in every case.
+    """
+    return 2.0 ** (((case["seed"] * 37) % 11 - 5) / 15.0)
+
+
+def lane_taus(lanes, shift=1.0):
     ratio = TAU_LONGEST / TAU_SHORTEST
-    return [TAU_SHORTEST * ratio ** (lane / (lanes - 1)) for lane in range(lanes)]
+    return [shift * TAU_SHORTEST * ratio ** (lane / (lanes - 1)) for lane in range(lanes)]
 
 
-def lane_decays(lanes):
-    return [decay_of(tau) for tau in lane_taus(lanes)]
+def lane_decays(lanes, shift=1.0):
+    return [decay_of(tau) for tau in lane_taus(lanes, shift)]
 
 
 def resolve_case(case, lanes):
@@ -55,7 +65,7 @@ def resolve_case(case, lanes):
     """
     if "ta_tau" not in case or case.get("tie_lanes") or case.get("step_lane") or case.get("pattern"):
         return dict(case)
-    taus = lane_taus(lanes)
+    taus = lane_taus(lanes, grid_shift(case))
     nearest = min(taus, key=lambda tau: abs(math.log(tau / case["ta_tau"])))
     return dict(case, ta_tau=nearest * TAU_MISMATCH, nominal_tau=case["ta_tau"])
 
@@ -185,7 +195,7 @@ def pack_taps(taps):
 
 
 def case_decays(case, lanes):
-    decays = lane_decays(lanes)
+    decays = lane_decays(lanes, grid_shift(case))
     if case.get("step_lane"):
         decays[-1] = 2 ** 18 - 1
     if case.get("tie_lanes"):

@@ -284,8 +284,8 @@ def rms(values):
     return float(np.sqrt(np.mean(np.square(values)))) if len(values) else 0.0
 
 
-def nearest_lane(tau, lanes):
-    taus = gc.lane_taus(lanes)
+def nearest_lane(tau, lanes, shift):
+    taus = gc.lane_taus(lanes, shift)
     return min(range(lanes), key=lambda lane: abs(math.log(taus[lane] / tau)))
 
 
@@ -306,9 +306,10 @@ def test_onset_anchor():
         zero_before, zero_after = rms(zero_error[:split]), rms(zero_error[split:])
 
         lane = anchored["passes"][-1]["lane"]
-        want = nearest_lane(case["ta_tau"], LANES)
+        shift = gc.grid_shift(case)
+        want = nearest_lane(case["ta_tau"], LANES, shift)
         check("DR-01 %s nearest decay lane" % name, lane == want,
-              "tau %.0f, lane %d (tau %.0f), nearest %d" % (case["ta_tau"], lane, gc.lane_taus(LANES)[lane], want))
+              "tau %.0f, lane %d (tau %.0f), nearest %d" % (case["ta_tau"], lane, gc.lane_taus(LANES, shift)[lane], want))
         check("DR-01 %s anchored error small" % name, before < 1.5 and after < 1.5,
               "rms before %.2f after %.2f LSB" % (before, after))
         check("DR-01 %s point-0 basis worse" % name,
