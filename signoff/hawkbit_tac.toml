@@ -30,3 +30,13 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones at the floorplan and are stitched after placement"

@@ -1,0 +1,98 @@
+# ======================================================================
+# Makefile : flow stages, checks and sign-off of hawkbit_tac
+# ======================================================================
+
+DESIGN    := hawkbit_tac
+BUILD     ?= build/$(DESIGN)
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
+KEYS      := $(BUILD)/keys
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) \
+        NUM_CORES=$(NUM_CORES)
+
+# Settings as the flow sees them, for the checks
+flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: all synth floorplan global-place place ci-flow checks early signoff band clean
+all: place
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+
+# Each key changes only when the content of its inputs, the RTL list or
+# the command-line settings change, so a stage is redone for new content
+# and never for a new date alone.
+RTL_FILES           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_FILES         := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL_FILES))
+SYNTH_INPUTS        := $(SYNTH_FILES) constraints/$(DESIGN).sdc flow/config.mk \
+                       flow/scripts/synth_keep.tcl
+FLOORPLAN_INPUTS    := flow/scripts/floorplan_size.tcl flow/scripts/scan_replace.tcl \
+                       flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
+GLOBAL_PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pin_place.tcl \
+                       flow/scripts/global_place_done.tcl scripts/check_global_place.tcl
+PLACE_INPUTS        := flow/scripts/place_repair.tcl
+
+$(KEYS)/%.key: FORCE
+	@scripts/content_key.sh $@ "$(MAKEOVERRIDES) $(SYNTH_FILES)" $($(shell echo $* | tr a-z A-Z)_INPUTS)
+
+FORCE:
+
+# ----------------------------------------------------------------------
+# Synthesis, floorplan and placement
+# ----------------------------------------------------------------------
+
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(KEYS)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(KEYS)/floorplan.key
+	$(ORFS) do-floorplan
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/global_place.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(KEYS)/place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+CHECK_ENV = RESULTS_DIR=$(abspath $(RESULTS)) TAC_SDC_FILE=constraints/$(DESIGN).sdc \
+            SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
+            MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+            MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+            TAC_UTILIZATION=$(call flow_setting,TAC_UTILIZATION) \
+            TAC_ASPECT=$(call flow_setting,TAC_ASPECT) \
+            TAC_SCAN_CHAINS=$(call flow_setting,TAC_SCAN_CHAINS)
+
+checks: $(RESULTS)/3_3_place_gp.odb
+	$(CHECK_ENV) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_3_place_gp.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/early
+
+ci-flow: checks early
+
+band: $(RESULTS)/3_place.odb
+	$(CHECK_ENV) PLACED_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/band_record.tcl
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+signoff:
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(BUILD)

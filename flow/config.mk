@@ -1,0 +1,103 @@
+# ======================================================================
+# config.mk : ORFS settings of hawkbit_tac on ASAP7
+# ======================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = hawkbit_tac
+export DESIGN_NICKNAME = hawkbit_tac
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+RTL_LIST ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(RTL_LIST))
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/hawkbit_tac.sdc
+
+# SDC_FILE is unset after synthesis, so the clock-tree hook reads this one
+export TAC_SDC_FILE   = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------
+# Corners and cells
+# ----------------------------------------------------------------------
+
+# RVT comes first and gives the flops and clock buffers. With LVT beside
+# it (18% of the placed cells) every stage met with 85 ps to spare, so
+# SLVT is not loaded.
+export ASAP7_USE_VT   ?= RVT LVT
+
+# Synthesis maps at SS, and the flow repairs setup at SS and hold at FF.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns this list after the design, so it is overridden.
+# DFFHQx4 has no scan twin, and every flop must become an SDFH.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+export SYNTH_HIERARCHICAL      = 0
+export SYNTH_OPERATIONS_ARGS   = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/scripts/synth_keep.tcl
+export ABC_AREA               ?= 0
+
+# The stock adder map turns increments into ripple chains of HAxp5 (the
+# solver missed 909 ps by 662 ps before placement); without it, nothing
+# failed before placement.
+export ADDER_MAP_FILE          =
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export TAC_UTILIZATION       ?= 56
+export TAC_ASPECT            ?= 1.5
+export TAC_CORE_MARGIN        = 2.16
+export TAC_SCAN_CHAINS        = 16
+
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/scripts/floorplan_size.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/scripts/macro_place.tcl
+export PDN_TCL                = $(FLOW_DIR)/scripts/pdn.tcl
+export MACRO_PLACE_HALO       = 2 2
+export MACRO_ROWS_HALO_X      = 2
+export MACRO_ROWS_HALO_Y      = 2
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/scripts/pin_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scripts/global_place_done.tcl
+export TAC_CHECK_GLOBAL_PLACE        = $(PROJECT_DIR)/scripts/check_global_place.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/scripts/place_repair.tcl
+
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export PLACE_DENSITY                ?= 0.68
+export TNS_END_PERCENT               = 100
+export TAC_PLACE_SETUP_MARGIN        = 30
+
+# ----------------------------------------------------------------------
+# Clock tree and later stages
+# ----------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl
+export HOLD_SLACK_MARGIN     ?= 15
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7

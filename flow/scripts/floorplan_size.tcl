@@ -1,0 +1,76 @@
+# ======================================================================
+# floorplan_size.tcl : die and core from the synthesized cell area
+# ======================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The floorplan's own repair takes out nearly all synthesis buffers, so
+# they and the dead logic go first and the area below is the one placed.
+eliminate_dead_logic
+remove_buffers
+
+# ----------------------------------------------------------------------
+# Areas as sign-off counts them
+# ----------------------------------------------------------------------
+
+# Every DFFHQN becomes its SDFH twin in scan replacement, so it is
+# counted at that size here.
+set cell_area  0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN(x[0-9]_ASAP7_75t_)} [$master getName] {SDFH\1} scan_name]} {
+    set master [[ord::get_db] findMaster $scan_name]
+    incr flop_count
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Core size
+# ----------------------------------------------------------------------
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width  [expr {[$site getWidth]  / double($dbu)}]
+set row_height  [expr {[$site getHeight] / double($dbu)}]
+set utilization [expr {$::env(TAC_UTILIZATION) / 100.0}]
+set aspect      $::env(TAC_ASPECT)
+set margin      $::env(TAC_CORE_MARGIN)
+
+# Taps stand at both row ends and every 50 um along a row.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_area   [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+for {set step 0} {$step < 20} {incr step} {
+  set height [expr {sqrt($core_area / $aspect)}]
+  set width  [expr {$height * $aspect}]
+  set taps   [expr {($height / $row_height) * (2 + $width / 50.0)}]
+  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+}
+
+set rows   [expr {round($height / $row_height)}]
+set sites  [expr {round($rows * $row_height * $aspect / $site_width)}]
+set height [expr {$rows * $row_height}]
+set width  [expr {$sites * $site_width}]
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+                        [expr {$margin + $width}] [expr {$margin + $height}]]
+set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \
+                        [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+
+puts [format "Floorplan: cells %.1f um2 (%d flops as scan), macros %.1f um2, taps about %.0f" \
+        $cell_area $flop_count $macro_area $taps]
+puts [format "Floorplan: core %.3f x %.3f um, %.1f%% planned" $width $height \
+        [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($width * $height)}]]
