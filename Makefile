@@ -96,3 +96,16 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-model
+ci: ci-function ci-model ci-flow
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/ci-function
+
+ci-model:
+	TAC_MODEL_SCRATCH=$(abspath $(BUILD))/model $(PYTHON) model/test_model.py
