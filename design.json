@@ -36,6 +36,7 @@
                  "+test=cases +group=1",
                  "+test=cases +group=2",
                  "+test=cases +group=3",
+                 "+test=cases +group=4",
                  "+test=reset +seed=1",
                  "+test=reset +seed=2",
                  "+test=handshake +seed=1",

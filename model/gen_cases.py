@@ -133,6 +133,25 @@ CASES = [
          ta_offset=20.0, ta_amplitude=90.0, ta_tau=200.0, pattern="rails"),
 ]
 
+# Asperities of either sign and of every size, so that the estimates reach
+# the digits and carries of the baseline arithmetic that the cases above
+# leave alone.
+VARIED = [
+    # offset  amplitude  tau   flag  post-trigger
+    (  -35.0,    -118.0,  260,  230,   512),
+    (   40.0,     -96.0,  700,  260,   640),
+    (  -20.0,     124.0,  150,  200,   768),
+    (   12.0,    -125.0, 1400,  300,   448),
+    (   30.0,     110.0,   90,  220,   576),
+    (  -45.0,      64.0, 2000,  250,   704),
+    (    8.0,    -70.0,   420,  280,   512),
+    (  -10.0,    100.0,   330,  240,   640),
+]
+for number, (offset, amplitude, tau, flag, post) in enumerate(VARIED):
+    CASES.append(dict(name="vary%d" % number, text="varied asperity %d" % number,
+                      window=1024, post_trigger=post, flag_beat=flag, seed=130 + number,
+                      ta_offset=offset, ta_amplitude=amplitude, ta_tau=float(tau)))
+
 # ======================================================================
 # Capture length
 # ======================================================================

@@ -1397,6 +1397,14 @@ function automatic string case_name(input integer index);
             51:      case_name = "eqsat";
             52:      case_name = "lost";
             53:      case_name = "after";
+            64:      case_name = "vary0";
+            65:      case_name = "vary1";
+            66:      case_name = "vary2";
+            67:      case_name = "vary3";
+            68:      case_name = "vary4";
+            69:      case_name = "vary5";
+            70:      case_name = "vary6";
+            71:      case_name = "vary7";
             default: case_name = "";
         endcase
     end
