@@ -52,10 +52,11 @@ Solver
 ~~~~~~
 
 The solver works with exact integers on one pipelined 48 x 48 signed
-multiplier, a 136-bit accumulator and two radix-2 dividers. The lane sums
-are read in place, because they hold until the next ``pass_start``. The
-operand widths follow from the bounds of section 4.7 and are given in the
-following table.
+multiplier, a 136-bit carry-save accumulator and two radix-2
+non-restoring dividers. The lane sums are picked into stage-0 registers
+every cycle, because they hold from four cycles after ``pt_last`` until
+the next ``pass_start``. The operand widths follow from the bounds of
+section 4.7 and are given in the following table.
 
 .. table::
 
@@ -69,13 +70,20 @@ following table.
    SXY              47     signed, kept for the new, current and best lane
    Q = SXY^2        92     unsigned, split into two 46-bit halves
    cross difference 136    signed, Q_i DET_b - Q_b DET_i
-   numerators       59     signed, 2 (S_ee S_y - S_e S_ey) and SXY 2^12
+   numerators       58     signed, 2 (S_ee S_y - S_e S_ey) and SXY 2^12
    ================ ====== ===============================================
 
 The ratio SXY^2 / DET orders the qualified lanes totally, so the sign of
 the cross difference decides exactly what the visit in lane order decides.
 A lane replaces the best one when it qualifies and either no lane has
 qualified yet or the difference is positive.
+
+A subtracted product is formed by negating its Booth digits. The Booth
+rows are summed as unsigned values, so every product enters the
+accumulator as P + 2^96. The offset lies above the 92 bits read for SXY,
+Q, DET and the numerators. In a comparison the two high-half products are
+shifted out of the 136 bits with the accumulator, so the register holds
+the cross difference plus 2^97, and the decision subtracts that constant.
 
 The stages are listed in the following table, with depths from the unit
 estimate script.
@@ -85,50 +93,49 @@ estimate script.
    ===== ======================================= ==================================== ==========
    Stage Registers                               Function                             Depth (ps)
    ===== ======================================= ==================================== ==========
-   0     ``sol_s0_a0`` to ``sol_s0_a2``,         slot decode, lane select, operand    1,257
-         ``sol_s0_b``, ``sol_s0_ctl``            select, operand A in three copies
-   1     ``sol_s1_rows``                         Booth encode of B, 24 rows in two    1,066
-                                                 halves, four 3:2 levels to three
-                                                 rows each
-   2     ``sol_s2_prod``, ``sol_s2_enable``,     three 3:2 levels, 96-bit Kogge-Stone 790
-         ``sol_s2_load``, ``sol_s2_sub``,        add, controls in seven copies
-         ``sol_s2_shift``
-   3     ``sol_s3_acc``                          load, add or subtract the product at 779
-                                                 shift 0 or 46, 137-bit Kogge-Stone
-                                                 add
-   4     ``sol_s4_sxy_new``, ``sol_s4_det_cur``, lane values from the accumulator,    1,379
-         ``sol_s4_q_cur``, ``sol_s4_qual_cur``,  DET > floor 2^12, decision in eight
-         ``sol_s4_take``, best copies            copies
-   5     ``divider[k].sol_s5_rem``,              one restoring step, 45-bit subtract, 1,216
-         ``sol_s5_low``, ``sol_s5_ovf``          remainder select, quotient shift
-   6     ``divider[k].sol_s6_mag``               round half to even, 17-bit increment 1,503
-   7     ``sol_est_offset``,                     saturation, sign, estimate update    861
-         ``sol_est_amplitude``,
-         ``sol_est_decay``
-   \-    ``sol_period``, ``sol_slot``,           schedule counters                    1,545
+   0     ``sol_s0_se``, ``sol_s0_see``,          lane pick from the one-hot lane      498
+         ``sol_s0_sey``, ``sol_s0_sel_a``,       select in four copies, strobes
+         ``sol_s0_sel_b``, ``sol_s0_sub``        decoded from the next slot
+   1     ``sol_s1_a0`` to ``sol_s1_a2``,         one-hot operand select, Booth        447
+         ``sol_s1_digit0`` to ``sol_s1_digit2``  encode of B with the subtract, three
+                                                 copies each
+   2     ``sol_s2_rows``                         25 rows, three 3:2 levels to eight   518
+   3     ``sol_s3_sum``, ``sol_s3_carry``        keep, shift by 46 or clear the       669
+                                                 accumulator rows, five 3:2 levels
+   4     ``sol_s4_sum``                          136-bit Kogge-Stone add              535
+   5     ``sol_s5_q_cur``, ``sol_s5_det_cur``,   lane values from the sum, DET >      616
+         ``sol_s5_qual_cur``, ``sol_s5_take``,   floor 2^12, decision in nine copies
+         best copies
+   6     ``divider[k].sol_s6_rem``,              one non-restoring step, 46-bit       590
+         ``sol_s6_low``, ``sol_s6_zero``,        Kogge-Stone add, nibble flags,
+         ``sol_s6_ones``, ``sol_s6_plus``        quotient shift, increment
+   7     ``sol_s7_offset``,                      round half to even, saturation,      597
+         ``sol_s7_amplitude``,                   sign, estimate update
+         ``sol_s7_decay``
+   \-    ``sol_period``, ``sol_slot``,           schedule counters, one-hot slot      390
          ``sol_busy``, ``sol_tail``
    ===== ======================================= ==================================== ==========
 
-Stages 2 and 3 meet the cycle, and stage 7 misses it by a few
-picoseconds. The schedule counters, the operand select, the lane-value enables and the
-divider's rounding path do not meet it in the estimate. Their paths are
-dominated by decoded slot strobes and compare results that drive 80 to 270
-loads without buffering, and they need registered one-hot slot strobes.
-The solver maps to 17,801 cells.
+Every stage ends within 669 ps, which leaves 210 ps of the 879 ps budget
+for placement and wiring. The strobes are registered one cycle ahead of
+use, and every wide enable is a register copy with at most 36 loads. The
+solver maps to 16,468 cells.
 
-A negative numerator enters the divider as its one's complement, which
-is its magnitude minus one, and the rounding step shifts in the sign bit
-so that the missing one is added back. The divider therefore needs no
-negation, and a quotient of 2^16 or more sets the overflow flag in the
-first step.
+The divider runs 17 steps, and the first step subtracts DET from the
+numerator's upper 42 bits, so its quotient bit marks an overflow. A
+negative numerator enters the divider as its one's complement, which is
+its magnitude minus one, and the rounding step shifts in the sign bit so
+that the missing one is added back. The divider therefore needs no
+negation. The quotient is final one cycle before the estimate is taken,
+and its increment and saturation terms are registered in that cycle.
 
 Solver schedule
 ~~~~~~~~~~~~~~~
 
-A product is prepared (operands selected) in one cycle and is in the
-accumulator four cycles later. Every lane takes one period of nine slots,
-and period p starts in cycle 1 + 9p. The slots of a period are given in
-the following table.
+A product is prepared (operands selected) in one cycle and its group
+result is in ``sol_s4_sum`` four cycles later. Every lane takes one
+period of nine slots, and period p starts in cycle 1 + 9p. The slots of a
+period are given in the following table.
 
 .. table::
 
@@ -136,15 +143,16 @@ the following table.
    Slot Product                          Accumulator        Result
    ==== ================================ ================== ====================================
    0    N S_ey of lane p                 load               decision for lane p - 2 registered
-   1    S_e S_y of lane p                subtract           best lane updated, SXY_p in slot 5
-   2    Q_hi of lane p - 1 x DET_b       load, shift 46
-   3    Q_lo of lane p - 1 x DET_b       add
-   4    Q_hi of best x DET of lane p - 1 subtract, shift 46
-   5    Q_lo of best x DET of lane p - 1 subtract           difference in slot 0 of period p + 1
-   6    SXY_p x SXY_p                    load               Q_p in slot 1 of period p + 1
+   1    S_e S_y of lane p                add                best lane updated, Q_(p-1) taken
+   2    Q_hi of lane p - 1 x DET_b       load
+   3    Q_hi of best x DET of lane p - 1 add                DET_(p-1) taken from the sum and
+                                                            qualified
+   4    Q_lo of lane p - 1 x DET_b       shift 46, add
+   5    Q_lo of best x DET of lane p - 1 add                SXY_p taken, difference in slot 0
+                                                            of period p + 1
+   6    SXY_p x SXY_p                    load
    7    N S_ee of lane p                 load
-   8    S_e^2 of lane p                  subtract           DET_p and its qualification in
-                                                            slot 3 of period p + 1
+   8    S_e^2 of lane p                  add
    ==== ================================ ================== ====================================
 
 The cycles of a solve at LANES = 8, counted from the ``solve_start`` cycle,
@@ -159,16 +167,17 @@ are given in the following table.
    1 to 72   periods 0 to 7, products of lanes 0 to 7 and
              comparisons of lanes 0 to 6
    73 to 81  period 8, comparison of lane 7
-   82 to 83  decision for lane 7, winner known
-   84 to 85  S_ee S_y and S_e S_ey of the winner
-   89        offset numerator in the accumulator, both dividers load
-   90 to 105 16 quotient steps, overflow check in the first
-   106       rounding step
-   107       saturation and sign, estimate registers loaded
-   108       ``solve_done``
+   82 to 83  decision for lane 7, winner known, lane select set
+   84        winner's sums picked
+   85 to 86  S_ee S_y and S_e S_ey of the winner
+   90        offset numerator in the sum, both dividers load
+   91 to 107 17 quotient steps, the first for the overflow
+   108       rounding step, increment registered
+   109       saturation and sign, estimate registers loaded
+   110       ``solve_done``
    ========= =======================================================
 
-``solve_done`` comes 108 cycles after ``solve_start``, which leaves 20
-cycles of the 128 allowed. In general it comes after 9 LANES + 36 cycles
-(72 at LANES = 4, 90 at LANES = 6). When no lane qualifies, the dividers
+``solve_done`` comes 110 cycles after ``solve_start``, which leaves 18
+cycles of the 128 allowed. In general it comes after 9 LANES + 38 cycles
+(74 at LANES = 4, 92 at LANES = 6). When no lane qualifies, the dividers
 are not loaded and the estimate registers keep their values.

@@ -5,7 +5,7 @@
 """Reference vectors for tac_fit_lane_tb and tac_solver_tb.
 
 Usage: fit_vectors.py OUTDIR [SEED]
-Writes lane.txt, solver_l6.txt and solver_l8.txt into OUTDIR.
+Writes lane.txt and solver_l4.txt, solver_l6.txt, solver_l8.txt into OUTDIR.
 """
 
 import os
@@ -257,6 +257,7 @@ def main():
     write_lane(os.path.join(outdir, "lane.txt"), rng)
     write_solver(os.path.join(outdir, "solver_l6.txt"), rng, 6)
     write_solver(os.path.join(outdir, "solver_l8.txt"), rng, 8)
+    write_solver(os.path.join(outdir, "solver_l4.txt"), rng, 4)
 
 
 if __name__ == "__main__":

@@ -7,6 +7,9 @@ module tac_solver_tb;
 
   parameter LANES = 6;
 
+  // solve_done must leave 16 of the 128 cycles spare
+  localparam LIMIT = 128 - 16;
+
   reg                clk = 1'b0;
   reg                rst = 1'b1;
   reg                cfg_load = 1'b0;
@@ -130,7 +133,7 @@ module tac_solver_tb;
         end
         if (cycles > worst)
           worst = cycles;
-        if (cycles > 128) begin
+        if (cycles > LIMIT) begin
           errors = errors + 1;
           $display("FAIL case %0d: solve_done after %0d cycles", cases, cycles);
         end
@@ -159,7 +162,7 @@ module tac_solver_tb;
 
     if (cases == 0)
       errors = errors + 1;
-    $display("solve_done at LANES = %0d: %0d cycles from solve_start (limit 128)", LANES, worst);
+    $display("solve_done at LANES = %0d: %0d cycles from solve_start (limit %0d)", LANES, worst, LIMIT);
     if (errors == 0)
       $display("PASS tac_solver LANES = %0d: %0d solves bit-exact, %0d fitted", LANES, cases, fits);
     else
