@@ -18,38 +18,70 @@ specification and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``); model checks are those of the model's own
 test script.
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
 
-   ======= ========== ============================================= ============================================== ==================================
-   Finding Severity   Failing case                                  Fix                                            Covered by
-   ======= ========== ============================================= ============================================== ==================================
-   DR-01   high       window of 4,096 samples, onset at point 128:  the basis is zero before the onset point and    model check of early, central and
-                      a basis started at point 0 fits a rising      starts at 1.0 there, in lanes and baseline     late onsets; bench cases with
-                      shape and leaves 11.8 LSB rms of error                                                       the onset early, central, late
-   DR-02   high       points built from corrected samples make      points are raw samples minus the pulse         model convergence check over
-                      pass 2 fit noise and pass 3 subtract nothing  rebuild; solved values scaled by 2^-3          passes 1 to 3; bench compares
-                                                                                                                   ``PASS1_EST`` to ``PASS3_EST``
-   DR-03   medium     latency counted for the earlier quad only,    latency counted for the later quad, one        bench ``PERF_LATENCY`` figure and
-                      19 cycles with a second write register        output write register                          its limit of 18
-   DR-04   high       reset from a random state with the drain      each gate's enable is ORed with the reset;     bench reset run from random
-                      gate closed leaves ``det_tvalid`` high        reset length counts the latch cycle            states at minimum length
-   DR-05   high       ``csr_rst_n`` alone replays a command;        the core's toggle copy follows during either   bench reset run, each reset alone
-                      ``rst_n`` alone invents one                   reset; CMD in core reset gets SLVERR           in each operation and transfer
-   DR-06   high       S_ee overflows 40 bits for decays above       products enter the sums within 26 bits; DET    model bound check; bench cases
-                      0.968; DET rounds to zero or below            and SXY exact; det floor; ties to the lower     full scale, decay near 1.0, equal
-                                                                    lane; no division without a qualifying lane   lanes, every lane under the floor
-   DR-07   medium     with ready inputs reaching only their own     ready inputs drive the load enables of the     bench handshake run with random
-                      register, beats are lost or taken twice       output registers and skid buffers              ``det_tready``, bready, rready
-   DR-08   medium     an early flag lets stale samples into the     the window never starts before the arming      bench cases early flag, second
-                      window                                        point and is extended to a multiple of 64      flag, ring wrap, W of 1,024 and
-                                                                                                                   8,192
-   DR-09   high       stage slacks spread 235 to 325 ps             arithmetic stages cut to 500 to 650 ps of      band script on placed timing
-                                                                    logic, spread closed by sizing and Vt          (runs record)
-   DR-10   high       the middle column cannot hold the logic at    core sized from the scan-replaced netlist,     floorplan check in CI; placement
-                      56%, and the outline sat near 62%             logic in a U-shaped region                     density and congestion record
-   DR-11   medium     the solver needs 125 to 130 cycles of 128     two dividers, schedule with at least 16        solver unit test at eight lanes;
-                      at eight lanes                                spare cycles at eight lanes                    bench ``PERF_RETRY`` figure
-   ======= ========== ============================================= ============================================== ==================================
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - Window of 4,096 samples with the onset at point 128: a basis started at point 0 fits a rising shape and leaves 11.8 LSB rms of error.
+     - The basis is zero before the onset point and starts at 1.0 there, in the lanes and in the baseline generator.
+     - Model checks DR-01 (on_early, on_mid, on_late); bench ``test=cases group=1``.
+   * - DR-02
+     - high
+     - Points built from corrected samples make pass 2 fit noise and pass 3 subtract nothing.
+     - Points are raw samples minus the pulse rebuild, and the solved values are scaled by 2^-3.
+     - Model convergence check over passes 1 to 3; every bench case compares ``PASS1_EST`` to ``PASS3_EST``.
+   * - DR-03
+     - medium
+     - Latency counted for the earlier quad only, 19 cycles with a second write register.
+     - Latency counted for the later quad, with one output write register.
+     - Path unit test (both quads of every word); bench ``test=workload`` latency figure.
+   * - DR-04
+     - high
+     - Reset from a random state with the drain gate closed leaves ``det_tvalid`` high.
+     - Each gate's enable is ORed with the reset, and the reset length counts the latch cycle.
+     - Bench ``test=reset`` (random states, minimum lengths).
+   * - DR-05
+     - high
+     - ``csr_rst_n`` alone replays a command, and ``rst_n`` alone invents one.
+     - The core's toggle copy follows the toggle during either reset, a CMD in core reset gets SLVERR, and a retry whose shadow load meets a register reset is dropped.
+     - Bench ``test=reset`` (each reset alone in each operation and in each cycle of a command).
+   * - DR-06
+     - high
+     - S_ee overflows 40 bits for decays above 0.968, and DET rounds to zero or below.
+     - Products enter the sums within 26 bits, DET and SXY are exact, a det floor, ties to the lower lane, and no division without a qualifying lane.
+     - Model bound checks; solver unit test; bench ``test=cases`` groups 2 and 3 (fullscale, decay1, tie, nofit).
+   * - DR-07
+     - medium
+     - With ready inputs reaching only their own register, beats are lost or taken twice.
+     - Ready inputs drive the load enables of the output registers and skid buffers.
+     - Bench ``test=handshake`` and ``test=workload`` (random readies).
+   * - DR-08
+     - medium
+     - An early flag lets stale samples into the window.
+     - The window never starts before the arming point and is extended to a multiple of 64.
+     - Bench ``test=cases`` (early, short, flag2, wrap, win_1k, win_8k).
+   * - DR-09
+     - high
+     - Stage slacks spread 235 to 325 ps.
+     - Arithmetic stages cut to 500 to 650 ps of logic, the spread closed by sizing and Vt.
+     - ``scripts/band_record.tcl`` on placed timing; not met yet and listed as open.
+   * - DR-10
+     - high
+     - The middle column cannot hold the logic at 56%, and the outline sat near 62%.
+     - The core is sized from the scan-replaced netlist, and the logic fills a U-shaped region.
+     - ``scripts/check_floorplan.tcl`` in CI; placement picture in the run record.
+   * - DR-11
+     - medium
+     - The solver needs 125 to 130 cycles of 128 at eight lanes.
+     - Two dividers and a schedule with at least 16 spare cycles at eight lanes.
+     - Solver unit test (110 cycles at eight lanes, fails above 112); bench retry figure.
 
 Lesser observations
 ===================
@@ -88,18 +120,27 @@ Second reading of the plan
 A second reading found four more cases. Each is settled in the
 specification and has a test.
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 32 30
 
-   ==== ============================================ ============================================ ==================================
-   Case Failing case                                 Fix                                          Covered by
-   ==== ============================================ ============================================ ==================================
-   1    W = 1,024, PT = 40, flag on the first beat:  when fewer than W samples exist, capture      bench case short window; model
-        rounding down leaves 0 samples, or drops     continues to the next multiple of 64, so the window rules
-        the onset                                    onset always stays in the window
-   2    the estimate of pass 1 is undefined or       offset, amplitude and decay are cleared       bench no-fit case directly after
-        carried over from the previous window        when RETRY is taken                          a corrected window
-   3    ``csr_clk`` arriving 40 ps late fails hold   a 20 ps pin-to-pin skew limit for the SoC,   constraints (inter-clock
-        on paths repaired to zero slack              added to the inter-clock uncertainty         uncertainty); integration note
-   4    capture used the post-trigger count of the   W and PT are loaded into capture when ARM    bench handshake run (register
-        previous window                              is taken                                     writes between windows)
-   ==== ============================================ ============================================ ==================================
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - W = 1,024, PT = 40 and the flag on the first beat: rounding down leaves no samples, or drops the onset.
+     - When fewer than W samples exist, capture continues to the next multiple of 64, so the onset always stays in the window.
+     - Bench case ``short`` (64-sample window) and ``early``; model checks of the window rules.
+   * - 2
+     - The estimate of pass 1 is undefined, or carried over from the previous window.
+     - Offset, amplitude and decay are cleared when RETRY is taken.
+     - Bench case ``after`` (no qualifying lane) run directly after the corrected case ``lost``.
+   * - 3
+     - ``csr_clk`` arriving 40 ps late fails hold on paths repaired to zero slack.
+     - A 20 ps pin-to-pin skew limit for the SoC, added to the inter-clock uncertainty.
+     - Flow and sign-off constraints (inter-clock uncertainty); integration note of the interface description.
+   * - 4
+     - Capture used the post-trigger count of the previous window.
+     - W and PT are loaded into capture when ARM is taken.
+     - Bench ``test=workload`` (each window programs its own PT before ARM).
