@@ -2,9 +2,9 @@
 .. design_review.rst : review findings and the tests that cover them
 .. ======================================================================
 
-===============================
+================================
 Hawkbit-TAC design review record
-===============================
+================================
 
 .. sectnum::
 

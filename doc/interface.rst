@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and behaviour at the boundary
 .. ======================================================================
 
-==============================
+=====================
 Hawkbit-TAC interface
-==============================
+=====================
 
 .. sectnum::
 

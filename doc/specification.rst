@@ -2,9 +2,9 @@
 .. specification.rst : Hawkbit-TAC design specification
 .. ======================================================================
 
-=====================================
+================================
 Hawkbit-TAC design specification
-=====================================
+================================
 
 .. sectnum::
 
@@ -314,7 +314,7 @@ Pulse rebuild and points (passes 1 to 3)
    v[p] = sum over i = 0..7 of u[8p + i]
 
 The point uses the raw sample, not the corrected one, so it holds the whole
-baseline and the fit in every pass is of the full model. |v| is at most
+baseline and the fit in every pass is of the full model. The magnitude of v is at most
 8 x 768 = 6,144, so 15 bits hold it.
 
 Fit lanes
