@@ -5,8 +5,11 @@
 DESIGN    := hawkbit_tac
 BUILD     ?= build/$(DESIGN)
 NUM_CORES ?= 8
-FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
+
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME must name the ORFS flow directory)
+endif
 
 RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
 KEYS      := $(BUILD)/keys
@@ -73,7 +76,8 @@ CHECK_ENV = RESULTS_DIR=$(abspath $(RESULTS)) TAC_SDC_FILE=constraints/$(DESIGN)
             MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
             TAC_UTILIZATION=$(call flow_setting,TAC_UTILIZATION) \
             TAC_ASPECT=$(call flow_setting,TAC_ASPECT) \
-            TAC_SCAN_CHAINS=$(call flow_setting,TAC_SCAN_CHAINS)
+            TAC_SCAN_CHAINS=$(call flow_setting,TAC_SCAN_CHAINS) \
+            TAC_CSR_SCAN_CHAINS=$(call flow_setting,TAC_CSR_SCAN_CHAINS)
 
 checks: $(RESULTS)/3_3_place_gp.odb
 	$(CHECK_ENV) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_3_place_gp.odb \

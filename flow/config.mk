@@ -50,6 +50,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 909
 export SYNTH_HIERARCHICAL      = 0
 export SYNTH_OPERATIONS_ARGS   = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/scripts/synth_keep.tcl
+# ABC's speed script: ABC_AREA = 1 placed 79,404 cells (10,323 um2) for
+# 68,507 (9,995 um2) here, with the same worst slack.
 export ABC_AREA               ?= 0
 
 # The stock adder map turns increments into ripple chains of HAxp5 (the
@@ -65,6 +67,7 @@ export TAC_UTILIZATION       ?= 56
 export TAC_ASPECT            ?= 1.5
 export TAC_CORE_MARGIN        = 2.16
 export TAC_SCAN_CHAINS        = 16
+export TAC_CSR_SCAN_CHAINS    = 1
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/scripts/floorplan_size.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scripts/scan_replace.tcl

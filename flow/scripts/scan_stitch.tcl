@@ -58,23 +58,14 @@ foreach inst [$block getInsts] {
 # Chains per domain
 # ----------------------------------------------------------------------
 
-# Each domain gets one chain, and every further chain goes to the domain
-# whose chains are longest, which keeps the longest chain short.
-set chains_of {}
-dict for {clock flops} $domains {
-  dict set chains_of $clock 1
-}
-for {set added [dict size $domains]} {$added < $chain_count} {incr added} {
-  set longest ""
-  set length  0
-  dict for {clock flops} $domains {
-    set per_chain [expr {double([llength $flops]) / [dict get $chains_of $clock]}]
-    if {$per_chain > $length} {
-      set longest $clock
-      set length  $per_chain
-    }
+# The SDC times the last TAC_CSR_SCAN_CHAINS ports on csr_clk and the
+# others on clk, so the chains are numbered that way.
+set csr_chains $::env(TAC_CSR_SCAN_CHAINS)
+set chains_of  [dict create clk [expr {$chain_count - $csr_chains}] csr_clk $csr_chains]
+foreach clock [dict keys $domains] {
+  if {![dict exists $chains_of $clock]} {
+    utl::error FLW 922 "Scan flops on $clock, which has no chains"
   }
-  dict incr chains_of $longest
 }
 
 # ----------------------------------------------------------------------
@@ -88,7 +79,7 @@ proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0
 proc by_y {a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }
 
 set chains {}
-foreach clock [lsort [dict keys $domains]] {
+foreach clock {clk csr_clk} {
   set flops [lsort -command by_x [dict get $domains $clock]]
   set count [dict get $chains_of $clock]
   set total [llength $flops]
