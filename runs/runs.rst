@@ -1,0 +1,29 @@
+.. ======================================================================
+.. runs.rst : table of flow runs
+.. ======================================================================
+
+====================
+Hawkbit-TAC runs
+====================
+
+Every run below was made from committed files with the flow of
+``flow/config.mk`` at NUM_CORES = 7 or 8. Slack is setup slack at the slow
+corner (SS) from the flow's own report, with ideal clocks, 30 ps of
+uncertainty and 5% derates. Figures that time the SRAM rest on its
+typical-only view and are estimates. No run has reached the clock tree yet,
+so hold, global-route overflow and DRC counts are not available.
+
+.. table::
+
+   ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+   Run       LANES   Stage reached  WNS (ps)   TNS (ps)  Hold (ps)   Overflow   DRC       Area (um2)     Note
+   ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+   synth-1   6       synthesis      n/a        n/a       n/a         n/a        n/a       17,577         112,435 cells; sets LANES = 4
+   place-2   4       placement      -5.9       -147      not run     not run    not run   15,623         only scan_en paths to SE pins fail
+   place-3   4       placement      0.0        0         not run     not run    not run   15,723         worst slack +31 ps
+   place-4   4       placement      0.0        0         not run     not run    not run   15,716         new solver; worst slack +28.8 ps
+   ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+
+The area is the flow's design area (standard cells and the eight SRAMs).
+Run place-4 was made at commit ceaba6a; its record is ``place_4.rst``, and
+the first synthesis has its own record in ``first_synthesis.rst``.
