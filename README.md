@@ -21,8 +21,10 @@ eight SRAMs orange, the M9 supply pins red), made by
 ## Status
 
 The RTL, the NumPy model, the testbench and the flow through placement are
-in place. The block is **not signed off**: clock tree, routing, GDS and the
-full sign-off run have not been made yet, and the RTL is not frozen.
+in place, and the placed design meets 909 ps at the slow corner. The block
+is **not signed off**: clock tree, routing, GDS and the full sign-off run
+have not been made yet, and the RTL is not frozen. Open items, each with
+its figure, are in `signoff/pending`.
 
 The table gives each target of the specification against the latest
 measured figure, with the run that measured it (see `runs/runs.rst`).
@@ -31,14 +33,14 @@ measured figure, with the run that measured it (see `runs/runs.rst`).
 |---|---|---|---|
 | Four passes of a full window | at most 8,800 cycles | 8,484 | bench `test=workload` |
 | Correction latency | at most 18 cycles | 14 | bench `test=workload` |
-| Placed setup slack at SS | within about 45 ps of zero | see `runs/runs.rst` | `place-4` |
-| Cells | planned 52,000 | 103,644 after synthesis (LANES = 4) | `synth-4` |
-| Starting utilization | 56% | see `runs/runs.rst` | `place-4` |
-| Stage slack band | 150 ps | not met yet, see `signoff/pending` | `place-4` |
-| Datapath register fanout | at most 24 loads | not measured on the placed design yet | |
-| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `synth-4` |
-| Scan | 16 chains of about 500 flops | 16 chains, 452 to 549 flops | `place-4` |
-| Mutants | 26 of 30, 14 of 20 in control | see `signoff/pending` | CI |
+| Placed setup slack at SS | within about 45 ps of zero | WNS 0, worst slack +28.8 ps | `place-4` |
+| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 103,761 after synthesis (LANES = 4) | `place-4` |
+| Starting utilization | 56% on a 3:2 core | 56.00%, core 203.7 x 135.8 um | `place-4` |
+| Stage slack band | 150 ps | 97 to 384 ps, not met | `place-4` |
+| Datapath register fanout | at most 24 loads | 25 on one valid bit, not met | `place-4` |
+| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `place-4` |
+| Scan | 16 chains of about 500 flops | 16 chains, 452 to 552 flops | `place-4` |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, control met | bench, CI |
 
 ## Running
 
