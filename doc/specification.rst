@@ -442,3 +442,70 @@ Implementation
 ==============
 
 .. include:: units/stages.rst
+
+Floorplan, clocking and power
+=============================
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist after scan replacement
+and tap insertion, and the flow places it at 56% starting utilization
+counted as sign-off counts it (standard cells, taps and SRAMs over the core
+area). The figures below are those of the placed design of run place-4
+(four lanes).
+
+.. table::
+
+   =============================== =====================================
+   Quantity                        Value
+   =============================== =====================================
+   core                            203.742 x 135.810 um (ratio 1.50)
+   core area                       27,670 um2
+   SRAMs, eight of 16.72 x 42.0    5,618 um2
+   standard cells and taps         9,877 um2
+   starting utilization            56.0%
+   core margin on each side        2.16 um
+   =============================== =====================================
+
+SRAM groups
+-----------
+
+Each buffer is a 2 x 2 group in a south corner of the core. A group is two
+columns of 16.72 um with a spine of 20 um between them, and two rows of
+42.0 um with 4.032 um between them, so it takes 53.44 x 88.03 um. The outer
+column is flush with the core edge. Both columns face their pins into the
+spine, so the outer raw column and the inner output column are mirrored
+(MY), and the east group is the mirror image of the west one. Every SRAM
+has a 2 um halo. A soft placement blockage covers each spine during global
+placement, so that the channel stays open for the SRAM pins.
+
+The logic fills a U-shaped region: the middle column of 96.86 um between
+the groups and the two strips of 47.78 um above them. ``cap_`` pins lie on
+the west edge above the raw group and ``det_`` pins on the east edge above
+the output group. AXI4-Lite, clocks, resets and scan pins lie on the north
+edge.
+
+Clocking
+--------
+
+``clk`` enters at the north centre. Its tree is built from the register
+sinks, and the SRAM clock pins join it after the tree is built. ``csr_clk``
+drives a small tree matched to the insertion delay of ``clk``. The two
+trees share no path. The clock tree is not built yet, so skew and insertion
+delay have no measured figure.
+
+Power grid and margins
+----------------------
+
+Signals route on M2 to M7. The supplies use M8 straps (horizontal, pitch
+11.34 um) and M9 straps (vertical, pitch 10.8 um) only, joined to the
+followpin rails on M1 and M2 and to the SRAMs' M4 supply pins by via
+stacks. The block's supply pins are the M9 straps. Static IR drop has not
+been analysed yet, so the strap pitch is not yet confirmed against the 2%
+limit.
+
+Setup is timed with 30 ps of uncertainty (50 ps between the two clocks),
+5% derates on cells and nets and 10% on the SRAMs, whose timing view is
+typical only. Placement repairs timing with a further 30 ps of setup
+margin, which the clock tree and routing are expected to use.
