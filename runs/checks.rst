@@ -15,10 +15,10 @@ fails.
    =============================== ================================ ====================================================
    Check                           Bad input                        Result
    =============================== ================================ ====================================================
-   ``scripts/check_floorplan.tcl`` planned utilization set to 60%   ``CHECK FAIL: starting utilization 56.0%, planned
-                                                                     60%``, exit 1 (exit 0 and ``CHECK PASS`` at 56%)
-   ``scripts/fanout_record.tcl``   load limit set to 3              ``FANOUT FAIL: 1638 datapath registers drive more
-                                                                     than 3 loads``, exit 1
+   ``scripts/check_floorplan.tcl`` planned utilization set to 60%   CHECK FAIL (starting utilization 56.0%, planned
+                                                                     60%), exit 1; exit 0 and CHECK PASS at 56%
+   ``scripts/fanout_record.tcl``   load limit set to 3              FANOUT FAIL (1638 datapath registers drive more
+                                                                     than 3 loads), exit 1
    =============================== ================================ ====================================================
 
 The fanout record fails on the design as it is too (one register with 25
