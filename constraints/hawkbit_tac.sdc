@@ -74,13 +74,24 @@ set_input_delay  {*}$csr_clock -min 0   $csr_inputs
 set_output_delay {*}$csr_clock -max 730 $csr_outputs
 set_output_delay {*}$csr_clock -min 0   $csr_outputs
 
-# scan chains, timed here so that shift paths get hold repair
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_clock -max 400 $scan_inputs
-set_input_delay  {*}$core_clock -min 0   $scan_inputs
-set_output_delay {*}$core_clock -max 400 $scan_outputs
-set_output_delay {*}$core_clock -min 0   $scan_outputs
+# scan chains, timed here so that shift paths get hold repair. Chains 0
+# to 14 shift on clk and chain 15 on csr_clk.
+set core_scan_in  [get_ports {scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  scan_in[4]
+                              scan_in[5]  scan_in[6]  scan_in[7]  scan_in[8]  scan_in[9]
+                              scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0]  scan_out[1]  scan_out[2]  scan_out[3]  scan_out[4]
+                              scan_out[5]  scan_out[6]  scan_out[7]  scan_out[8]  scan_out[9]
+                              scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set csr_scan_in   [get_ports {scan_in[15]}]
+set csr_scan_out  [get_ports {scan_out[15]}]
+set_input_delay  {*}$core_clock -max 400 $core_scan_in
+set_input_delay  {*}$core_clock -min 0   $core_scan_in
+set_output_delay {*}$core_clock -max 400 $core_scan_out
+set_output_delay {*}$core_clock -min 0   $core_scan_out
+set_input_delay  {*}$csr_clock  -max 400 $csr_scan_in
+set_input_delay  {*}$csr_clock  -min 0   $csr_scan_in
+set_output_delay {*}$csr_clock  -max 400 $csr_scan_out
+set_output_delay {*}$csr_clock  -min 0   $csr_scan_out
 
 # The test controls are static in functional mode and switch at the
 # tester's 10 ns in shift. The flow times them from the clock edge, so

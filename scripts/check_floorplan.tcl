@@ -327,8 +327,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
       fail "chain $index holds the synchronizer stage $name"
     }
   }
-  if {[dict size $clocks] != 1 || [dict keys $clocks] eq ""} {
-    fail "chain $index spans the clocks [dict keys $clocks]"
+  set wanted [expr {$index < $chain_count - $::env(TAC_CSR_SCAN_CHAINS) ? "clk" : "csr_clk"}]
+  if {[dict keys $clocks] ne $wanted} {
+    fail "chain $index shifts on [dict keys $clocks], where the SDC times it on $wanted"
   }
   incr flops_total [llength $flops]
   set longest [expr {max($longest, [llength $flops])}]
