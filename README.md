@@ -51,8 +51,11 @@ The project's test command is
 which installs what it needs and runs `make ci`: the sign-off command's
 lock, design, bench and mutant checks, the model's own checks, and the flow
 through global placement with the floorplan, constraint and early sign-off
-checks. Flow stages run one at a time with `make synth`, `make floorplan`,
-`make place` into `build/hawkbit_tac/`.
+checks. A run from a clean clone took about 18 minutes on six cores. Flow
+stages run one at a time with `make synth`, `make floorplan`, `make place`
+into `build/hawkbit_tac/`, and `make band` prints the stage slack record.
+Unit testbenches of single modules are in `tests/unit/` and are run by
+hand (their scripts there say how).
 
 ## Tools
 
