@@ -22,8 +22,12 @@ so hold, global-route overflow and DRC counts are not available.
    place-2   4       placement      -5.9       -147      not run     not run    not run   15,623         only scan_en paths to SE pins fail
    place-3   4       placement      0.0        0         not run     not run    not run   15,723         worst slack +31 ps
    place-4   4       placement      0.0        0         not run     not run    not run   15,716         new solver; worst slack +28.8 ps
+   place-5   4       placement      0.0        0         not run     not run    not run   15,716         scan chain 15 on csr_clk; as place-4
    ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the flow's design area (standard cells and the eight SRAMs).
 Run place-4 was made at commit ceaba6a; its record is ``place_4.rst``, and
-the first synthesis has its own record in ``first_synthesis.rst``.
+the first synthesis has its own record in ``first_synthesis.rst``. Run
+place-5 repeated place-4 at commit 6cde429, after the scan ports of chain 15
+were moved to ``csr_clk`` in the constraints, and gave the same figures
+(the same placement and band record).
