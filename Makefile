@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # Settings as the flow sees them, for the checks
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: all synth floorplan global-place place ci-flow checks early signoff band clean
+.PHONY: all synth floorplan global-place place cts grt route final ci-flow checks early signoff band clean
 all: place
 
 # ----------------------------------------------------------------------
@@ -40,6 +40,10 @@ FLOORPLAN_INPUTS    := flow/scripts/floorplan_size.tcl flow/scripts/scan_replace
 GLOBAL_PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pin_place.tcl \
                        flow/scripts/global_place_done.tcl scripts/check_global_place.tcl
 PLACE_INPUTS        := flow/scripts/place_repair.tcl
+CTS_INPUTS          := flow/stages.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl
+GRT_INPUTS          := flow/stages.mk
+ROUTE_INPUTS        := flow/stages.mk
+FINAL_INPUTS        := flow/stages.mk flow/scripts/layer_rc.tcl
 
 $(KEYS)/%.key: FORCE
 	@scripts/content_key.sh $@ "$(MAKEOVERRIDES) $(SYNTH_FILES)" $($(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -65,6 +69,22 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/global_place.key
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(KEYS)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
+	$(ORFS) do-4_1_cts do-4_cts
+
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/grt.key
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(KEYS)/final.key
+	$(ORFS) do-finish do-gds
 
 # ----------------------------------------------------------------------
 # Checks

@@ -97,10 +97,10 @@ export TAC_PLACE_SETUP_MARGIN        = 30
 # Clock tree and later stages
 # ----------------------------------------------------------------------
 
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
-export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl
-export HOLD_SLACK_MARGIN     ?= 15
-
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# The settings of the clock tree and later stages are kept in a file of
+# their own, so that a change there redoes the tree and what follows,
+# not the synthesis.
+include $(FLOW_DIR)/stages.mk
