@@ -342,7 +342,11 @@ module tac_fit_lane (
 
   localparam integer FIT_LAST = tree_base(FIT_ROWS, FIT_LEVELS);
 
-  reg        lane_s2_valid;
+  // Each accumulator takes its own copy of the valid bit. One register
+  // drove 25 loads once placed and stitched into its scan chain.
+  (* keep = "true" *) reg lane_s2_valid_se;
+  (* keep = "true" *) reg lane_s2_valid_see;
+  (* keep = "true" *) reg lane_s2_valid_sey;
   reg [11:0] lane_s2_fit;
   reg [39:0] lane_s2_eyrow0;
   reg [39:0] lane_s2_eyrow1;
@@ -352,10 +356,15 @@ module tac_fit_lane (
   reg [39:0] lane_s2_eerow2;
 
   always @(posedge clk) begin
-    if (rst)
-      lane_s2_valid <= 1'b0;
-    else
-      lane_s2_valid <= lane_s1_valid;
+    if (rst) begin
+      lane_s2_valid_se  <= 1'b0;
+      lane_s2_valid_see <= 1'b0;
+      lane_s2_valid_sey <= 1'b0;
+    end else begin
+      lane_s2_valid_se  <= lane_s1_valid;
+      lane_s2_valid_see <= lane_s1_valid;
+      lane_s2_valid_sey <= lane_s1_valid;
+    end
   end
 
   always @(posedge clk) begin
@@ -394,15 +403,24 @@ module tac_fit_lane (
                             | (sey_mid_sum & sey_mid_shift);
 
   always @(posedge clk) begin
-    if (pass_start) begin
-      lane_s3_se  <= 40'd0;
+    if (pass_start)
+      lane_s3_se <= 40'd0;
+    else if (lane_s2_valid_se)
+      lane_s3_se <= add_sum[40 +: 40];
+  end
+
+  always @(posedge clk) begin
+    if (pass_start)
       lane_s3_see <= 40'd0;
-      lane_s3_sey <= 40'd0;
-    end else if (lane_s2_valid) begin
-      lane_s3_se  <= add_sum[40 +: 40];
+    else if (lane_s2_valid_see)
       lane_s3_see <= add_sum[80 +: 40];
+  end
+
+  always @(posedge clk) begin
+    if (pass_start)
+      lane_s3_sey <= 40'd0;
+    else if (lane_s2_valid_sey)
       lane_s3_sey <= add_sum[120 +: 40];
-    end
   end
 
   // ====================================================================
