@@ -1,18 +1,24 @@
 # ======================================================================
 # fanout_record.tcl : loads driven by each datapath register
 # ======================================================================
-# usage: PLACED_ODB=... [FANOUT_LIMIT=24] openroad -no_init -exit scripts/fanout_record.tcl
+# usage: PLACED_ODB=... [RECORD_ODB=...] [FANOUT_LIMIT=24] openroad -no_init -exit scripts/fanout_record.tcl
 # Datapath registers are the stage-named ones (unit prefix, then sN).
+# RECORD_ODB, where given, names a later database than the placed one.
 
 set limit 24
 if {[info exists ::env(FANOUT_LIMIT)]} {
   set limit $::env(FANOUT_LIMIT)
 }
-if {![file exists $::env(PLACED_ODB)]} {
-  puts "FANOUT FAIL: no database $::env(PLACED_ODB)"
+if {[info exists ::env(RECORD_ODB)] && $::env(RECORD_ODB) ne ""} {
+  set odb $::env(RECORD_ODB)
+} else {
+  set odb $::env(PLACED_ODB)
+}
+if {![file exists $odb]} {
+  puts "FANOUT FAIL: no database $odb"
   exit 1
 }
-read_db $::env(PLACED_ODB)
+read_db $odb
 set block [ord::get_db_block]
 
 # register outputs
