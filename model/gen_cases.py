@@ -31,6 +31,15 @@ TAU_LONGEST  = 2048.0
 UNUSED_DECAY = 0x3_FFFF
 TAU_MISMATCH = 1.04
 
+# At onset point 63 of a 1,024-sample window this decay gives DET = 11,775 x
+# 2^20, and every weight N e_f[p] - S_e shares the factor 32. SXY can then be
+# set to an odd multiple of DET / 2^13, which puts the amplitude exactly
+# halfway between two integers.
+HALF_DECAY   = 260_656
+HALF_STEP    = 3
+HALF_POINTS  = 24
+HALF_REACH   = 40
+
 
 def decay_of(tau):
     """Per-point decay for a time constant in samples."""
@@ -63,7 +72,8 @@ def resolve_case(case, lanes):
     that depends on LANES, so the checks would measure the grid rather than
     the fit.
     """
-    if "ta_tau" not in case or case.get("tie_lanes") or case.get("step_lane") or case.get("pattern"):
+    if ("ta_tau" not in case or case.get("tie_lanes") or case.get("step_lane") or case.get("pattern")
+            or case.get("half")):
         return dict(case)
     taus = lane_taus(lanes, grid_shift(case))
     nearest = min(taus, key=lambda tau: abs(math.log(tau / case["ta_tau"])))
@@ -131,7 +141,24 @@ CASES = [
     dict(name="eqsat", text="equalizer, soft samples and marks at the rails",
          window=1024, post_trigger=512, flag_beat=200, seed=118,
          ta_offset=20.0, ta_amplitude=90.0, ta_tau=200.0, pattern="rails"),
+    dict(name="gain", text="channel gain 1.8, corrected samples above +127",
+         window=1024, post_trigger=512, flag_beat=155, seed=263,
+         ta_offset=11.0, ta_amplitude=-114.0, ta_tau=800.0, pulse_gain=1.8),
+    dict(name="carry", text="one unit of basis or scale reaches the soft samples",
+         window=1024, post_trigger=512, flag_beat=218, seed=310,
+         ta_offset=11.0, ta_amplitude=-127.0, ta_tau=800.0),
+    dict(name="half_up", text="pass 1 amplitude on a half, magnitude rounded up",
+         window=1024, post_trigger=512, flag_beat=200, seed=150,
+         ta_offset=8.0, ta_amplitude=-100.0, ta_tau=1406.0, half="up"),
+    dict(name="half_down", text="pass 1 amplitude on a half, magnitude rounded down",
+         window=1024, post_trigger=512, flag_beat=200, seed=154,
+         ta_offset=8.0, ta_amplitude=-100.0, ta_tau=1406.0, half="down"),
 ]
+
+# The seeds of "gain" and "carry" were picked from a search in which the
+# model was run with one unit added to a basis step or to the amplitude
+# product. In most windows such an error is lost in the rounding of the
+# baseline, and in these two it changes the soft samples.
 
 # Asperities of either sign and of every size, so that the estimates reach
 # the digits and carries of the baseline arithmetic that the cases above
@@ -176,8 +203,9 @@ def channel_samples(case, count, rng):
     """Raw 8-bit samples: NRZ data, pulse, noise and asperity."""
     bits = rng.choice(np.array([-1, 1]), size=count + 4)
     signal = np.zeros(count)
+    gain = case.get("pulse_gain", 1.0)
     for j, tap in enumerate(PULSE_TAPS):
-        signal += tap * bits[j:j + count]
+        signal += gain * tap * bits[j:j + count]
 
     if case.get("pattern") == "fullscale":
         high = count - count // 8
@@ -217,6 +245,8 @@ def case_decays(case, lanes):
     decays = lane_decays(lanes, grid_shift(case))
     if case.get("step_lane"):
         decays[-1] = 2 ** 18 - 1
+    if case.get("half"):
+        decays = [HALF_DECAY] * lanes
     if case.get("tie_lanes"):
         low, high = case["tie_lanes"]
         decays[low] = decays[high] = decay_of(case["ta_tau"])
@@ -264,10 +294,129 @@ def case_beats(case):
     return beats, samples
 
 
+# ======================================================================
+# Exact halves in the amplitude division
+# ======================================================================
+
+
+def first_pass(registers, beats, lanes):
+    config = tm.decode_config(registers, lanes)
+    regs = dict(tm.RESET_VALUES)
+    regs.update(registers)
+    captured = tm.capture(beats, regs[tm.REG_WINDOW], regs[tm.REG_POST_TRIGGER])
+    x = np.asarray(captured["window"], dtype=np.int64)
+    _, y, a, _ = tm.sample_path(x, captured["onset"], (0, 0, 0), config)
+    v = tm.points_of(x, a, config)
+    sums = [tm.lane_sums(v, captured["onset"], decay) for decay in config["decays"]]
+    solved = tm.solve(sums, len(v), int(v.sum()), config["det_floor"])
+    return captured, x, y, a, v, solved
+
+
+def half_changes(weights, unit, sxy, odd):
+    """Point changes of at most HALF_STEP that move SXY to -(2q + 1) unit.
+
+    q is odd for "up" and even for "down". Of all reachable q near the
+    present fit, the one needing the fewest sample steps is taken.
+    """
+    common = int(np.gcd.reduce(np.abs(weights)))
+    points = [p for p in range(len(weights)) if weights[p] != 0]
+    points = points[::max(1, len(points) // HALF_POINTS)][:HALF_POINTS]
+    steps = [int(weights[p]) // common for p in points]
+
+    span = HALF_STEP * sum(abs(step) for step in steps)
+    size = 2 * span + 1
+    cost = np.full(size, -1, dtype=np.int64)
+    cost[span] = 0
+    choices = []
+    for step in steps:
+        best = np.full(size, -1, dtype=np.int64)
+        choice = np.zeros(size, dtype=np.int8)
+        for change in [0] + [sign * k for k in range(1, HALF_STEP + 1) for sign in (1, -1)]:
+            moved = np.full(size, -1, dtype=np.int64)
+            shift = change * step
+            if shift >= 0:
+                moved[shift:] = cost[:size - shift]
+            else:
+                moved[:shift] = cost[-shift:]
+            total = np.where(moved >= 0, moved + abs(change), -1)
+            better = (total >= 0) & ((best < 0) | (total < best))
+            best = np.where(better, total, best)
+            choice = np.where(better, change, choice)
+        choices.append(choice)
+        cost = best
+
+    centre = int(round(-sxy / unit / 2))
+    found = []
+    for q in range(centre - HALF_REACH, centre + HALF_REACH + 1):
+        if q % 2 != int(odd):
+            continue
+        delta = -(2 * q + 1) * unit - sxy
+        index = delta // common + span
+        if delta % common == 0 and 0 <= index < size and cost[index] >= 0:
+            found.append((int(cost[index]), -(2 * q + 1) * unit, index))
+    if not found:
+        raise RuntimeError("no exact half within reach")
+
+    _, _, index = min(found)
+    changes = {}
+    for k in range(len(steps) - 1, -1, -1):
+        change = int(choices[k][index])
+        index -= change * steps[k]
+        if change:
+            changes[points[k]] = change
+    return changes
+
+
+def place_half(case, registers, beats, samples, lanes):
+    """Move a few samples so that the pass 1 amplitude lands on a half.
+
+    Every lane holds HALF_DECAY, so lane 0 wins for any LANES. Each changed
+    sample is the one of its point with the largest equalizer output, so
+    that no decision, and with it no rebuild, changes.
+    """
+    lane = 0
+    captured, x, y, a, v, (fit, best, _, rows) = first_pass(registers, beats, lanes)
+    if not fit or best != lane:
+        raise RuntimeError("%s: lane %d does not win pass 1" % (case["name"], lane))
+
+    e_f = tm.rne(tm.basis(len(v), captured["onset"], HALF_DECAY), 6)
+    weights = len(v) * e_f - int(e_f.sum())
+    det = rows[lane]["DET"]
+    if det % (1 << 13):
+        raise RuntimeError("%s: DET %d is not a multiple of 2^13" % (case["name"], det))
+    changes = half_changes(weights, det >> 13, rows[lane]["SXY"], case["half"] == "up")
+
+    beats, samples = list(beats), samples.copy()
+    for point, change in sorted(changes.items()):
+        inner = range(8 * point + 2, 8 * point + 6)
+        for n in sorted(inner, key=lambda n: -abs(int(y[n]))):
+            if -128 <= x[n] + change <= 127:
+                break
+        else:
+            raise RuntimeError("%s: no room in point %d" % (case["name"], point))
+        count = captured["first_sample"] + n
+        shift = 8 * (count % 4)
+        value = (tm.signed(beats[count // 4] >> shift, 8) + change) & 0xFF
+        beats[count // 4] = beats[count // 4] & ~(0xFF << shift) | value << shift
+        samples[count] += change
+
+    _, _, _, moved, _, (fit, best, _, rows) = first_pass(registers, beats, lanes)
+    twice = 2 * (rows[lane]["SXY"] << 12)
+    if best != lane or not (moved == a).all() or twice % det or (twice // det) % 2 == 0:
+        raise RuntimeError("%s: the amplitude did not land on a half" % case["name"])
+    return beats, samples
+
+# ======================================================================
+# Case build
+# ======================================================================
+
+
 def build_case(case, lanes):
     case = resolve_case(case, lanes)
     registers = case_registers(case, lanes)
     beats, samples = case_beats(case)
+    if case.get("half"):
+        beats, samples = place_half(case, registers, beats, samples, lanes)
     result = tm.run(registers, beats, lanes)
     return registers, beats, samples, result
 

@@ -346,6 +346,43 @@ def test_convergence():
               "amp %s of %d" % ("/".join(str(p["estimate"][1]) for p in passes), true_amplitude))
 
 # ======================================================================
+# Rounding edges
+# ======================================================================
+
+
+def soft_with_product_error(result, error):
+    """Pass 4 soft samples with the amplitude product moved by error."""
+    captured = result["capture"]
+    offset, amplitude, decay = result["retry"]["estimate"]
+    x = np.asarray(captured["window"], dtype=np.int64)
+    e = tm.basis(len(x) // 8, captured["onset"], decay)
+    b = np.repeat(offset + tm.rne(amplitude * e + error, 17), 8)
+    c = tm.sat(x - tm.rne(b, 4), 10)
+    return tm.sat(tm.rne(tm.fir5(c, result["config"]["eq_taps"]), 8), 6)
+
+
+def test_rounding_edges():
+    _, _, _, result = gc.build_case(case_named("gain"), LANES)
+    top = int(result["retry"]["corrected"].max())
+    check("gain corrected samples above +127", top > 127, "largest %d" % top)
+
+    _, _, _, result = gc.build_case(case_named("carry"), LANES)
+    moved = int(np.sum(soft_with_product_error(result, -1024) != result["retry"]["soft"]))
+    check("carry product error of 2^10 reaches output", moved > 0, "%d soft samples" % moved)
+
+    for name, up in (("half_up", True), ("half_down", False)):
+        _, _, _, result = gc.build_case(case_named(name), LANES)
+        first = result["retry"]["passes"][0]
+        row = first["lanes"][first["lane"]]
+        twice = 2 * (row["SXY"] << 12)
+        exact = Fraction(twice, 2 * row["DET"])
+        amplitude = first["estimate"][1]
+        on_half = first["fit"] and twice % row["DET"] == 0 and (twice // row["DET"]) % 2 == 1
+        check("%s pass 1 amplitude on a half" % name,
+              on_half and amplitude % 2 == 0 and (abs(amplitude) > abs(exact)) == up,
+              "%s rounded to %d" % (float(exact), amplitude))
+
+# ======================================================================
 # Committed vectors
 # ======================================================================
 
@@ -387,7 +424,7 @@ def test_vectors():
 
 def main():
     for test in (test_rounding, test_sum_widths, test_scalar_reference, test_capture_rules,
-                 test_onset_anchor, test_convergence, test_vectors):
+                 test_onset_anchor, test_convergence, test_rounding_edges, test_vectors):
         try:
             test()
         except Exception as error:

@@ -1405,6 +1405,10 @@ function automatic string case_name(input integer index);
             69:      case_name = "vary5";
             70:      case_name = "vary6";
             71:      case_name = "vary7";
+            72:      case_name = "gain";
+            73:      case_name = "carry";
+            74:      case_name = "half_up";
+            75:      case_name = "half_down";
             default: case_name = "";
         endcase
     end

@@ -40,7 +40,7 @@ measured figure, with the run that measured it (see `runs/runs.rst`).
 | Datapath register fanout | at most 24 loads | 25 on one valid bit, not met | `place-4` |
 | SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `place-4` |
 | Scan | 16 chains of about 500 flops | 16 chains, 452 to 552 flops | `place-4` |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, control met | bench, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | bench, CI |
 
 ## Running
 
