@@ -451,8 +451,12 @@ module tac_csr #(
         end
     end
 
+    // Reset although it is qualified by bvalid, so that no response bit
+    // is unknown after reset.
     always @(posedge csr_clk) begin
-        if (wr_go) begin
+        if (csr_rst) begin
+            csr_s3_b_error <= 1'b0;
+        end else if (wr_go) begin
             csr_s3_b_error <= wr_cmd & cmd_error;
         end
     end

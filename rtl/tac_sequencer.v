@@ -524,15 +524,22 @@ end
 // are asserted, and a core reset alone leaves them as they are.
 wire events_clear = rst & seq_csr_rst;
 
+// The next toggle values are kept nets, so that the clear is the last
+// gate before each flop. Folded into the toggle, it gave a gate whose
+// output stays unknown in a four-state simulation from an unknown start.
+(* keep = "true" *) wire captured_next = seq_ev_captured ^ (capture_ends & ~rst);
+(* keep = "true" *) wire done_next     = seq_ev_done ^ (seq_drain_start & ~rst);
+(* keep = "true" *) wire refused_next  = seq_ev_refused ^ (refuse & ~rst);
+
 always @(posedge clk) begin
     if (events_clear) begin
         seq_ev_captured <= 1'b0;
         seq_ev_done     <= 1'b0;
         seq_ev_refused  <= 1'b0;
     end else begin
-        seq_ev_captured <= seq_ev_captured ^ (capture_ends & ~rst);
-        seq_ev_done     <= seq_ev_done ^ (seq_drain_start & ~rst);
-        seq_ev_refused  <= seq_ev_refused ^ (refuse & ~rst);
+        seq_ev_captured <= captured_next;
+        seq_ev_done     <= done_next;
+        seq_ev_refused  <= refused_next;
     end
 end
 
