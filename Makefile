@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # Settings as the flow sees them, for the checks
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: all synth floorplan global-place place cts grt route final ci-flow checks early signoff band clean
+.PHONY: all synth floorplan global-place place cts grt route final ci-flow checks early signoff records band clean
 all: place
 
 # ----------------------------------------------------------------------
@@ -115,8 +115,17 @@ band: $(RESULTS)/3_place.odb
 # Sign-off
 # ----------------------------------------------------------------------
 
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# Every result is rebuilt from the committed files, then judged by the
+# sign-off command and the project's own records. The records run even
+# when sign-off fails, and either failure fails the target.
+records: $(RESULTS)/6_final.gds
+	$(CHECK_ENV) FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
+	    scripts/records.sh $(BUILD)/records
+
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	$(MAKE) --no-print-directory records || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -129,7 +138,7 @@ clean:
 ci: ci-function ci-model ci-flow
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci-function
 
 ci-model:
 	TAC_MODEL_SCRATCH=$(abspath $(BUILD))/model $(PYTHON) model/test_model.py
