@@ -57,14 +57,20 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set csr_clock  [at_mean_arrival csr_clk]
 
-# Every port has 4 ns in shift. The register interface counts from
-# csr_clk and all other ports from clk.
+# Every port has 4 ns in shift. The register interface and scan chain 15
+# count from csr_clk and all other ports from clk.
 set csr_inputs  [get_ports {csr_awaddr[*] csr_awvalid csr_wdata[*] csr_wstrb[*] csr_wvalid
-                            csr_bready csr_araddr[*] csr_arvalid csr_rready}]
+                            csr_bready csr_araddr[*] csr_arvalid csr_rready scan_in[15]}]
 set csr_outputs [get_ports {csr_awready csr_wready csr_bresp[*] csr_bvalid csr_arready
-                            csr_rdata[*] csr_rresp[*] csr_rvalid csr_irq}]
-set core_inputs  [get_ports {cap_tdata[*] cap_tvalid cap_tuser det_tready scan_en scan_mode scan_in[*]}]
-set core_outputs [get_ports {cap_tready det_tdata[*] det_tvalid det_tlast scan_out[*]}]
+                            csr_rdata[*] csr_rresp[*] csr_rvalid csr_irq scan_out[15]}]
+set core_inputs  [get_ports {cap_tdata[*] cap_tvalid cap_tuser det_tready scan_en scan_mode
+                             scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  scan_in[4]
+                             scan_in[5]  scan_in[6]  scan_in[7]  scan_in[8]  scan_in[9]
+                             scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {cap_tready det_tdata[*] det_tvalid det_tlast
+                             scan_out[0]  scan_out[1]  scan_out[2]  scan_out[3]  scan_out[4]
+                             scan_out[5]  scan_out[6]  scan_out[7]  scan_out[8]  scan_out[9]
+                             scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 set_input_delay  {*}$core_clock -max 4000 $core_inputs
 set_input_delay  {*}$core_clock -min 0    $core_inputs
@@ -79,8 +85,7 @@ set_output_delay {*}$csr_clock  -min 0    $csr_outputs
 # Resets
 # ----------------------------------------------------------------------
 
-# The resets stay asynchronous at the pins. In scan mode they reach every
-# register directly, so they keep the 4 ns port budget as a bound but no
-# hold check.
-set_max_delay -ignore_clock_latency 4000 -from [get_ports {rst_n csr_rst_n}]
-set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
+# The resets get no bound in shift. Scan mode passes the pins straight to
+# the registers, which take them through the functional input of the scan
+# mux that scan_en deselects, so no timed path starts at rst_n or
+# csr_rst_n here.

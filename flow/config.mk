@@ -91,6 +91,10 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY                ?= 0.68
 export TNS_END_PERCENT               = 100
+
+# Repair aims at 75% of Liberty's slew limit. At 100%, a scan-enable net of
+# 76 loads came out of routing at 374 ps against 320 ps at SS.
+export SLEW_MARGIN                   = 25
 export TAC_PLACE_SETUP_MARGIN        = 30
 
 # ----------------------------------------------------------------------

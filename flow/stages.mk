@@ -16,7 +16,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl
-export HOLD_SLACK_MARGIN     ?= 15
+# With 15 ps of hold margin at global route, four SRAM write-data pins
+# missed hold by up to 6.5 ps at FF once extracted.
+export HOLD_SLACK_MARGIN     ?= 25
 
 # The sign-off run reports timing, power and the layout itself, so the
 # flow's own metrics reports are left out (about two minutes a stage).

@@ -29,10 +29,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M8 -width 0.072 -spacing 5.598 -pitch 11.34 -offset 2.799
 add_pdn_stripe -grid core -layer M9 -width 0.32  -spacing 5.08  -pitch 10.8  -offset 2.7
 
-# pdngen packs V6 cuts at 66 nm, 34 nm apart, where the DRC deck asks
-# for 45 nm, so the stacks use a 78 nm cut pitch.
+# pdngen packs cuts closer than the DRC deck allows: V6 wants at least a
+# 78 nm pitch and V8 at least 114 nm. The stacks pass both levels, so they
+# take the wider pitch at every level.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------
@@ -43,4 +44,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # reached by stacks under the M9 straps.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
