@@ -441,6 +441,10 @@ section 6.
 Implementation
 ==============
 
+The RTL was frozen at commit 9e7bcff. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, given in its
+commit.
+
 .. include:: units/stages.rst
 
 Floorplan, clocking and power

@@ -7,11 +7,14 @@ Hawkbit-TAC runs
 ====================
 
 Every run below was made from committed files with the flow of
-``flow/config.mk`` at NUM_CORES = 7 or 8. Slack is setup slack at the slow
-corner (SS) from the flow's own report, with ideal clocks, 30 ps of
-uncertainty and 5% derates. Figures that time the SRAM rest on its
-typical-only view and are estimates. No run has reached the clock tree yet,
-so hold, global-route overflow and DRC counts are not available.
+``flow/config.mk`` at NUM_CORES = 7 or 8. Up to place-5, slack is setup
+slack at the slow corner (SS) from the flow's own report, with ideal
+clocks, 30 ps of uncertainty and 5% derates. From route-1 on, WNS, TNS and
+hold are the sign-off command's, on extracted parasitics with propagated
+clocks over both modes and all three corners, and DRC counts the markers
+of rules that stock blocks do not break, on the windows that the command
+checks. Figures that time the SRAM rest on its typical-only view and are
+estimates.
 
 .. table::
 
@@ -23,9 +26,10 @@ so hold, global-route overflow and DRC counts are not available.
    place-3   4       placement      0.0        0         not run     not run    not run   15,723         worst slack +31 ps
    place-4   4       placement      0.0        0         not run     not run    not run   15,716         new solver; worst slack +28.8 ps
    place-5   4       placement      0.0        0         not run     not run    not run   15,716         scan chain 15 on csr_clk; as place-4
+   route-1   4       sign-off       0.0        0         -11.5       0          5,850     16,013         setup +16.8 ps; see route_1.rst
    ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
-The area is the flow's design area (standard cells and the eight SRAMs).
+The area is the design area (standard cells and the eight SRAMs).
 Run place-4 was made at commit ceaba6a; its record is ``place_4.rst``, and
 the first synthesis has its own record in ``first_synthesis.rst``. Run
 place-5 repeated place-4 at commit 6cde429, after the scan ports of chain 15
