@@ -85,7 +85,11 @@ set_output_delay {*}$csr_clock  -min 0    $csr_outputs
 # Resets
 # ----------------------------------------------------------------------
 
-# The resets get no bound in shift. Scan mode passes the pins straight to
-# the registers, which take them through the functional input of the scan
-# mux that scan_en deselects, so no timed path starts at rst_n or
-# csr_rst_n here.
+# Scan mode passes the reset pins straight to the registers, which take
+# them through the functional input of the scan mux that scan_en
+# deselects. No timed path starts there in shift, so the pins keep the
+# port budget of their clocks and need no exception.
+set_input_delay  {*}$core_clock -max 4000 [get_ports rst_n]
+set_input_delay  {*}$core_clock -min 0    [get_ports rst_n]
+set_input_delay  {*}$csr_clock  -max 4000 [get_ports csr_rst_n]
+set_input_delay  {*}$csr_clock  -min 0    [get_ports csr_rst_n]

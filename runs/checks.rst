@@ -6,9 +6,13 @@
 Own checks on a bad input
 =================================
 
-Each of the project's own checks was run once on the placed database of
-run place-4 as it is, and once with one input made wrong, to show that it
-fails.
+Each of the project's own checks was run once on a database or netlist
+of the flow as it is, and once with one input made wrong, to show that it
+fails. The floorplan, global-place and fanout checks were shown on run
+place-4; the records of the clock tree, Vt mix, utilization and band on
+scratch copies of the clock-tree and global-route databases of run
+route-1; the scan and four-state simulations on netlists written from the
+placed and clock-tree databases of that run.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +30,27 @@ fails.
    * - ``scripts/fanout_record.tcl``
      - load limit set to 3
      - FANOUT FAIL (1638 datapath registers drive more than 3 loads), exit 1
+   * - ``scripts/band_record.tcl``
+     - a SPEF file that is missing, or written from another database
+     - BAND FAIL on the missing file and on the read warnings, exit 1; with a band of 1,000 ps BAND PASS, exit 0
+   * - ``scripts/clock_record.tcl``
+     - the placed database (no tree); one SRAM clock pin moved onto a ``csr_clk`` leaf; a SPEF from an older database
+     - CLOCK FAIL ("holds no clock tree", "not clocked from the clk tree", 3,003 read warnings), exit 1
+   * - ``scripts/vt_record.tcl``
+     - a copy with every third RVT cell swapped to SLVT
+     - VT FAIL (27.2% SLVT against 25%), exit 1
+   * - ``scripts/utilization_record.tcl``
+     - a copy with ``cap_tvalid`` moved off the west edge
+     - UTILIZATION FAIL ("on no edge, not the west"), exit 1
+   * - ``scripts/scan_flush.sh``
+     - two scan links swapped (chains 3 and 7); the last row of chain 15 removed from the chain list; one chain-15 flop moved onto ``clk``
+     - chains 3 and 7, or chain 15, FAIL and SCAN FLUSH FAILED, exit 1
+   * - ``scripts/xprop.sh``
+     - resets never asserted (``+reset_cycles=0``); both stages of the register reset synchronizer with RESETN tied high
+     - XPROP FAILED with 41 unknown outputs, or with X on ``cap_tready``, the AXI4-Lite handshakes and ``csr_irq``, exit 1
 
-The fanout record fails on the design as it is too (one register with 25
-loads), which stands as an open item. The model checks fail when a vector
-file is edited or an extra file is added. The band record
-(``scripts/band_record.tcl``) fails when the database holds unplaced
-instances; it prints the band and does not yet judge it.
+The model checks fail when a vector file is edited or an extra file is
+added. Each script also stops with a failure when its tool, database,
+netlist or chain list is missing. The four-state simulation failed on the
+real netlists of route-1 as well (``csr_bresp[1]`` and IRQ_STATUS.DONE
+unknown after reset), which led to the RTL changes of commit 9e7bcff.
