@@ -87,9 +87,13 @@ set_output_delay {*}$csr_clock  -min 0    $csr_outputs
 
 # Scan mode passes the reset pins straight to the registers, which take
 # them through the functional input of the scan mux that scan_en
-# deselects. No timed path starts there in shift, so the pins keep the
-# port budget of their clocks and need no exception.
+# deselects. The pins still reach the asynchronous resets of both
+# synchronizers, and keep the port budget of their clocks for recovery.
 set_input_delay  {*}$core_clock -max 4000 [get_ports rst_n]
 set_input_delay  {*}$core_clock -min 0    [get_ports rst_n]
 set_input_delay  {*}$csr_clock  -max 4000 [get_ports csr_rst_n]
 set_input_delay  {*}$csr_clock  -min 0    [get_ports csr_rst_n]
+
+# Both resets are asynchronous at the pins and their release is taken up
+# by the two synchronizer stages, so they carry no removal check.
+set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
