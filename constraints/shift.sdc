@@ -88,12 +88,15 @@ set_output_delay {*}$csr_clock  -min 0    $csr_outputs
 # Scan mode passes the reset pins straight to the registers, which take
 # them through the functional input of the scan mux that scan_en
 # deselects. The pins still reach the asynchronous resets of both
-# synchronizers, and keep the port budget of their clocks for recovery.
+# synchronizers.
 set_input_delay  {*}$core_clock -max 4000 [get_ports rst_n]
 set_input_delay  {*}$core_clock -min 0    [get_ports rst_n]
 set_input_delay  {*}$csr_clock  -max 4000 [get_ports csr_rst_n]
 set_input_delay  {*}$csr_clock  -min 0    [get_ports csr_rst_n]
 
 # Both resets are asynchronous at the pins and their release is taken up
-# by the two synchronizer stages, so they carry no removal check.
+# by the two synchronizer stages. As in func, their paths are bound to one
+# clock period but get no hold or removal check. The bound counts from the
+# tester's edge, so it holds the 4 ns input delay too.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n csr_rst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
