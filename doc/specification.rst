@@ -456,19 +456,20 @@ Outline
 The outline is sized from the synthesized netlist after scan replacement
 and tap insertion, and the flow places it at 56% starting utilization
 counted as sign-off counts it (standard cells, taps and SRAMs over the core
-area). The figures below are those of the placed design of run place-4
-(four lanes).
+area). The figures below are those of run final-1, built from the frozen
+RTL (four lanes).
 
 .. table::
 
    =============================== =====================================
    Quantity                        Value
    =============================== =====================================
-   core                            203.742 x 135.810 um (ratio 1.50)
-   core area                       27,670 um2
+   die                             207.63 x 139.86 um
+   core                            203.31 x 135.54 um (ratio 1.50)
+   core area                       27,557 um2
    SRAMs, eight of 16.72 x 42.0    5,618 um2
-   standard cells and taps         9,877 um2
-   starting utilization            56.0%
+   starting utilization            56.1%
+   utilization after routing       59.3%
    core margin on each side        2.16 um
    =============================== =====================================
 
@@ -496,8 +497,11 @@ Clocking
 ``clk`` enters at the north centre. Its tree is built from the register
 sinks, and the SRAM clock pins join it after the tree is built. ``csr_clk``
 drives a small tree matched to the insertion delay of ``clk``. The two
-trees share no path. The clock tree is not built yet, so skew and insertion
-delay have no measured figure.
+trees share no path. Each SRAM clock pin has a buffer of its own, fed from
+one level above the nearest register leaf, so that it sees the registers'
+insertion delay with a sharp edge. In run final-1 the mean register clock
+arrival at SS was 347 ps on ``clk`` and 372 ps on ``csr_clk``, with 40 ps of
+skew and 32.7 ps of clock slew at TT.
 
 Power grid and margins
 ----------------------
@@ -505,11 +509,12 @@ Power grid and margins
 Signals route on M2 to M7. The supplies use M8 straps (horizontal, pitch
 11.34 um) and M9 straps (vertical, pitch 10.8 um) only, joined to the
 followpin rails on M1 and M2 and to the SRAMs' M4 supply pins by via
-stacks. The block's supply pins are the M9 straps. Static IR drop has not
-been analysed yet, so the strap pitch is not yet confirmed against the 2%
-limit.
+stacks, whose cuts stand 114 nm apart at every level. The block's supply
+pins are the M9 straps. Run final-1 gave 1.35% of static IR drop against
+the 2% limit, at 57.3 mW of workload power.
 
 Setup is timed with 30 ps of uncertainty (50 ps between the two clocks),
 5% derates on cells and nets and 10% on the SRAMs, whose timing view is
 typical only. Placement repairs timing with a further 30 ps of setup
-margin, which the clock tree and routing are expected to use.
+margin, which the clock tree and routing are expected to use, and hold is
+repaired with 25 ps of margin from the clock tree on.

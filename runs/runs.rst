@@ -27,6 +27,7 @@ estimates.
    place-4   4       placement      0.0        0         not run     not run    not run   15,716         new solver; worst slack +28.8 ps
    place-5   4       placement      0.0        0         not run     not run    not run   15,716         scan chain 15 on csr_clk; as place-4
    route-1   4       sign-off       0.0        0         -11.5       0          5,850     16,013         setup +16.8 ps; see route_1.rst
+   final-1   4       sign-off       0.0        0         +10.3       0          0         16,231         frozen RTL; setup +10.7 ps; final_1.rst
    ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
@@ -34,4 +35,7 @@ Run place-4 was made at commit ceaba6a; its record is ``place_4.rst``, and
 the first synthesis has its own record in ``first_synthesis.rst``. Run
 place-5 repeated place-4 at commit 6cde429, after the scan ports of chain 15
 were moved to ``csr_clk`` in the constraints, and gave the same figures
-(the same placement and band record).
+(the same placement and band record). Run route-1 took place-5 to GDS and
+through the first sign-off run (``route_1.rst``). Run final-1 is
+``make signoff`` from a clean clone with the RTL frozen at 9e7bcff
+(``final_1.rst``).
