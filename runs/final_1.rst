@@ -43,9 +43,11 @@ M4, with M5 to M7 almost empty. Routing is not what limits this outline.
 Sign-off
 --------
 
-The sign-off command gave SIGNOFF PASS: 27 checks passed, and lock,
+In the closing ``make signoff`` at commit 01dd8ac the sign-off command gave
+SIGNOFF PASS: 28 checks passed, the record check among them, and lock,
 frozen, antenna, rebuilt, levels and faults had nothing to judge (the lock
-is compared only in the project's own working copy, which holds it). Both
+is compared only in the project's own working copy, which holds it, and
+passes there). Both
 modes were timed at SS, TT and FF with extracted parasitics. Paths that
 touch the SRAMs rest on its typical-only view and are estimates.
 

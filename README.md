@@ -33,7 +33,8 @@ figures that the record check compares, was written by
 `signoff run signoff/hawkbit_tac.toml --record` on `final-1`.
 
 The table gives each target of the specification against the figure of
-run `final-1`, unless another source is named (see `runs/runs.rst`).
+run `final-1` (the closing `make signoff` at commit 01dd8ac), unless
+another source is named (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -70,10 +71,12 @@ and detailed routing, fill and GDS), runs the sign-off command and then
 `make records`, the project's own scripts on the final design: the stage
 slack band, register fanout, clock trees, Vt mix, utilization and pin
 edges, floorplan and chains, a scan shift through every chain and a
-four-state reset simulation. Single stages run with `make synth`,
+four-state reset simulation. The target fails when either fails, as it
+does now on the band record. Single stages run with `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` and `final`; a stage is redone
-when the content of its inputs changes. A whole build took about 1 h 40 min
-on eight threads, with 24 GB at detailed routing. Unit testbenches of
+when the content of its inputs changes. The stages of final-1 took 75 minutes
+on eight threads (47 of them in detailed routing, at 24 GB), the sign-off
+command about 13 minutes and the records 7. Unit testbenches of
 single modules are in `tests/unit/` and are run by hand (their scripts
 there say how).
 
