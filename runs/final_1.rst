@@ -6,11 +6,13 @@
 Run final-1: frozen RTL, GDS, sign-off
 =====================================
 
-Run final-1 is ``make signoff`` in a clean clone of the repository: every
-stage from synthesis to GDS was built from the committed files at
-NUM_CORES = 8, then the sign-off command and the project's records ran on
-the result. The flow's inputs are those of commit c28d92e, with the RTL
-frozen at 9e7bcff. The shift-mode constraints, which only sign-off reads,
+Run final-1 was built in a clean clone of the repository at NUM_CORES = 8:
+``make grt`` and then ``make signoff`` built every stage from synthesis to
+GDS from the committed files and ran the sign-off command and the
+project's records on the result. The flow's inputs are those of commit
+c28d92e, with the RTL frozen at 9e7bcff. Later commits changed only the
+sign-off constraints of shift mode, documents and the record, so the later
+``make signoff`` calls in the same clone redid no stage. The shift-mode constraints, which only sign-off reads,
 were revised twice on this database before the closing runs, as described
 below. The closing runs were ``signoff run --record``, which wrote
 ``signoff.csv``, and then ``make signoff`` once more with that file
