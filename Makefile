@@ -35,7 +35,7 @@ RTL_FILES           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.lo
 SYNTH_FILES         := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL_FILES))
 SYNTH_INPUTS        := $(SYNTH_FILES) constraints/$(DESIGN).sdc flow/config.mk \
                        flow/scripts/synth_keep.tcl
-FLOORPLAN_INPUTS    := flow/scripts/floorplan_size.tcl flow/scripts/scan_replace.tcl \
+FLOORPLAN_INPUTS    := flow/scripts/floorplan_area.tcl flow/scripts/scan_replace.tcl \
                        flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pin_place.tcl \
                        flow/scripts/global_place_done.tcl scripts/check_global_place.tcl
@@ -96,6 +96,8 @@ CHECK_ENV = RESULTS_DIR=$(abspath $(RESULTS)) TAC_SDC_FILE=constraints/$(DESIGN)
             MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
             TAC_UTILIZATION=$(call flow_setting,TAC_UTILIZATION) \
             TAC_ASPECT=$(call flow_setting,TAC_ASPECT) \
+            TAC_DIE_AREA="$(call flow_setting,DIE_AREA)" \
+            TAC_CORE_AREA="$(call flow_setting,CORE_AREA)" \
             TAC_SCAN_CHAINS=$(call flow_setting,TAC_SCAN_CHAINS) \
             TAC_CSR_SCAN_CHAINS=$(call flow_setting,TAC_CSR_SCAN_CHAINS)
 

@@ -453,11 +453,15 @@ Floorplan, clocking and power
 Outline
 -------
 
-The outline is sized from the synthesized netlist after scan replacement
-and tap insertion, and the flow places it at 56% starting utilization
-counted as sign-off counts it (standard cells, taps and SRAMs over the core
-area). The figures below are those of run final-1, built from the frozen
-RTL (four lanes).
+The outline was sized once, at the RTL freeze, from the synthesized
+netlist after scan replacement and tap insertion. The core was made a 3:2
+rectangle whose area holds the standard cells, taps and SRAMs at 56%
+(counted as sign-off counts it), rounded to whole rows of 0.27 um and
+sites of 0.054 um, with a margin of 2.16 um on each side. That gave 502
+rows of 3,765 sites. The die and core are now fixed settings of the flow,
+and the floorplan check fails on any other outline, so later netlists are
+judged by the starting utilization that they reach on it. The figures
+below are those of run final-1, which set the outline.
 
 .. table::
 

@@ -63,13 +63,17 @@ export ADDER_MAP_FILE          =
 # Floorplan
 # ----------------------------------------------------------------------
 
-export TAC_UTILIZATION       ?= 56
-export TAC_ASPECT            ?= 1.5
-export TAC_CORE_MARGIN        = 2.16
+# The outline was sized for 56% starting utilization on a 3:2 core at the
+# RTL freeze and is now fixed (doc/specification.rst, Outline). The checks
+# judge every run against it.
+export DIE_AREA               = 0 0 207.63 139.86
+export CORE_AREA              = 2.16 2.16 205.47 137.70
+export TAC_UTILIZATION        = 56
+export TAC_ASPECT             = 1.5
 export TAC_SCAN_CHAINS        = 16
 export TAC_CSR_SCAN_CHAINS    = 1
 
-export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/scripts/floorplan_size.tcl
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/scripts/floorplan_area.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/scripts/macro_place.tcl
 export PDN_TCL                = $(FLOW_DIR)/scripts/pdn.tcl

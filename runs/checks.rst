@@ -24,6 +24,9 @@ placed and clock-tree databases of that run.
    * - ``scripts/check_floorplan.tcl``
      - planned utilization set to 60%
      - CHECK FAIL (starting utilization 56.0%, planned 60%), exit 1; exit 0 and CHECK PASS at 56%
+   * - ``scripts/check_floorplan.tcl``, fixed outline (final-1 databases)
+     - core top set to 137.97 um; die top set to 140.40 um; no die setting
+     - CHECK FAIL ("core is (2.160 2.160 205.470 137.700) um, fixed at (2.160 2.160 205.470 137.970)", "die is ... fixed at (0.000 0.000 207.630 140.400)", "no fixed die outline in the settings"), exit 1; CHECK PASS with the committed outline
    * - ``scripts/check_global_place.tcl``
      - an SDC line naming a missing pin
      - CHECK FAIL (SDC query matches nothing: get_pins u_nothing_here/D), exit 1; exit 0 and CHECK PASS with the committed SDC

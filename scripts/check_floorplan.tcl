@@ -43,6 +43,20 @@ if {abs($utilization - $::env(TAC_UTILIZATION)) > 1.0} {
   fail [format "starting utilization %.1f%%, planned %s%%" $utilization $::env(TAC_UTILIZATION)]
 }
 
+# The outline is fixed, so any other die or core fails.
+foreach {name box setting} [list die $die $::env(TAC_DIE_AREA) core $core $::env(TAC_CORE_AREA)] {
+  set have [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set want {}
+  foreach value $setting {
+    lappend want [format %.3f $value]
+  }
+  if {[llength $want] != 4} {
+    fail "no fixed $name outline in the settings ($setting)"
+  } elseif {$have ne $want} {
+    fail "$name is ($have) um, fixed at ($want)"
+  }
+}
+
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - $::env(TAC_ASPECT)) > 0.01 || [$die dx] <= [$die dy]} {
   fail [format "core %s x %s um is not %s:1 and wider than tall" [um [$core dx]] [um [$core dy]] $::env(TAC_ASPECT)]

@@ -96,3 +96,12 @@ max    = 8800
 [[goal]]
 figure = "bench_correction_latency"
 max    = 18
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# die of the 3:2 core at 56% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 29040

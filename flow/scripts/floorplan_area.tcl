@@ -1,5 +1,5 @@
 # ======================================================================
-# floorplan_size.tcl : die and core from the synthesized cell area
+# floorplan_area.tcl : design area on the fixed outline
 # ======================================================================
 
 set block [ord::get_db_block]
@@ -34,41 +34,24 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
-# Core size
+# Planned utilization
 # ----------------------------------------------------------------------
+
+# The outline is fixed in config.mk. Taps stand at both row ends and
+# every 50 um along a row.
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set width  [expr {$x1 - $x0}]
+set height [expr {$y1 - $y0}]
 
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
     set site [$lib findSite $::env(PLACE_SITE)]
   }
 }
-set site_width  [expr {[$site getWidth]  / double($dbu)}]
-set row_height  [expr {[$site getHeight] / double($dbu)}]
-set utilization [expr {$::env(TAC_UTILIZATION) / 100.0}]
-set aspect      $::env(TAC_ASPECT)
-set margin      $::env(TAC_CORE_MARGIN)
-
-# Taps stand at both row ends and every 50 um along a row.
+set row_height [expr {[$site getHeight] / double($dbu)}]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_area   [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set step 0} {$step < 20} {incr step} {
-  set height [expr {sqrt($core_area / $aspect)}]
-  set width  [expr {$height * $aspect}]
-  set taps   [expr {($height / $row_height) * (2 + $width / 50.0)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-
-set rows   [expr {round($height / $row_height)}]
-set sites  [expr {round($rows * $row_height * $aspect / $site_width)}]
-set height [expr {$rows * $row_height}]
-set width  [expr {$sites * $site_width}]
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-                        [expr {$margin + $width}] [expr {$margin + $height}]]
-set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \
-                        [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+set taps       [expr {($height / $row_height) * (2 + $width / 50.0)}]
 
 puts [format "Floorplan: cells %.1f um2 (%d flops as scan), macros %.1f um2, taps about %.0f" \
         $cell_area $flop_count $macro_area $taps]
