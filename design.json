@@ -40,7 +40,8 @@
                  "+test=reset +seed=1",
                  "+test=reset +seed=2",
                  "+test=handshake +seed=1",
-                 "+test=handshake +seed=2"]
+                 "+test=handshake +seed=2",
+                 "+test=powerup"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tac_model.py",

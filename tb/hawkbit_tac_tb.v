@@ -94,6 +94,7 @@ localparam integer CROSS_LATE       = 16;
 localparam integer RESET_GRACE      = 4;
 localparam integer CORE_RESET_MIN   = 8;
 localparam integer CSR_RESET_MIN    = 8;
+localparam integer POWERUP_CYCLES   = 24;
 
 localparam integer IN_SLOT          = 16384;
 localparam integer OUT_SLOT         = 4096;
@@ -2120,18 +2121,46 @@ task automatic test_handshake;
 endtask
 
 // ======================================================================
+// Test: power-up
+// ======================================================================
+
+// The first window after power-up must match the model. The reset met the
+// flip-flops as they came up, with each clock gate open or closed as its
+// request then stood, and must have cleared them all.
+task automatic test_powerup;
+    begin
+        det_mode = 1;
+        det_pct  = 80;
+        csr_expect(REG_STATUS, 0, 32'h0000_007F, "STATUS after the power-up reset");
+        csr_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after the power-up reset");
+        run_named("win_1k");
+    end
+endtask
+
+// ======================================================================
 // Main sequence
 // ======================================================================
 
+integer powerup;
+
 initial begin
-    rst_n     = 1'b0;
-    csr_rst_n = 1'b0;
+    powerup   = $test$plusargs("test=powerup");
+    rst_n     = (powerup != 0);
+    csr_rst_n = (powerup != 0);
     #0;
     rng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (rng == 0) rng = 32'h1;
     $display("test=%s seed=%0d period %0.3f ns", test_name, seed, period_ns);
 
-    // Both resets start asserted with the clocks running, so the bench judges
+    // A power-up run lets the block run from its initial state with both
+    // resets released, so that the first reset arrives at a running block.
+    if (powerup != 0) begin
+        repeat (POWERUP_CYCLES) @(negedge clk);
+        rst_n     = 1'b0;
+        csr_rst_n = 1'b0;
+    end
+
+    // Both resets are asserted with the clocks running, so the bench judges
     // nothing until they have acted.
     repeat (2 * CSR_RESET_MIN + 4) @(negedge clk);
     while (csr_clk !== 1'b1) @(negedge clk);
@@ -2147,6 +2176,7 @@ initial begin
     else if (test_name == "cases") test_cases;
     else if (test_name == "reset") test_reset;
     else if (test_name == "handshake") test_handshake;
+    else if (test_name == "powerup") test_powerup;
     else report_error($sformatf("unknown test %s", test_name));
 
     finish_run;
