@@ -15,7 +15,8 @@ All ports are listed below by interface. Every output is driven straight
 from a register. Every input goes straight to a register, except the ready
 inputs (``det_tready``, ``csr_bready``, ``csr_rready``), which also drive
 the load enables of their output registers and skid buffers. Budgets count
-from the mean clock arrival at the port registers.
+from the mean clock arrival over all registers of the port's clock, taken
+at the register whose arrival is nearest that mean.
 
 .. table::
 

@@ -498,7 +498,9 @@ edge.
 Clocking
 --------
 
-``clk`` enters at the north centre. Its tree is built from the register
+``clk`` and ``csr_clk`` enter on the north edge, where the pin placer
+puts them among the other north pins (in run final-1 at x = 187.6 and
+130.0 um). The tree of ``clk`` is built from the register
 sinks, and the SRAM clock pins join it after the tree is built. ``csr_clk``
 drives a small tree matched to the insertion delay of ``clk``. The two
 trees share no path. Each SRAM clock pin has a buffer of its own, fed from
@@ -520,5 +522,11 @@ the 2% limit, at 57.3 mW of workload power.
 Setup is timed with 30 ps of uncertainty (50 ps between the two clocks),
 5% derates on cells and nets and 10% on the SRAMs, whose timing view is
 typical only. Placement repairs timing with a further 30 ps of setup
-margin, which the clock tree and routing are expected to use, and hold is
-repaired with 25 ps of margin from the clock tree on.
+margin, which the clock tree and routing are expected to use. From the
+clock tree on, hold is repaired with 12 ps of margin, and with 25 ps at the
+SRAM inputs and on paths from ``clk`` to ``csr_clk`` and 20 ps on scan
+links between two clock leaves. These margins are the largest differences
+between the global-route estimate and the extracted FF timing of run
+final-1 for each kind of endpoint (10.9, 23.4, 21.9 and 12.3 ps). After
+the tree the scan chains are relinked leaf by leaf, so that a link crosses
+between leaves only where its chain moves to the next leaf.

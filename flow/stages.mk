@@ -16,9 +16,16 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl
-# With 15 ps of hold margin at global route, four SRAM write-data pins
-# missed hold by up to 6.5 ps at FF once extracted.
-export HOLD_SLACK_MARGIN     ?= 25
+
+# Hold margins cover the gap between the estimate at global route and the
+# extracted FF timing of run final-1. That gap was at most 10.9 ps at the
+# register data inputs and 6 ps on scan links within a clock leaf. Scan
+# links between two leaves (12.3 ps), the SRAM inputs (23.4 ps) and paths
+# from clk to csr_clk (21.9 ps) get margins of their own (cts_budgets.tcl).
+export HOLD_SLACK_MARGIN           ?= 12
+export TAC_SRAM_HOLD_MARGIN        ?= 25
+export TAC_CSR_CAPTURE_HOLD_MARGIN ?= 25
+export TAC_SCAN_LEAF_HOLD_MARGIN   ?= 20
 
 # The sign-off run reports timing, power and the layout itself, so the
 # flow's own metrics reports are left out (about two minutes a stage).

@@ -1,5 +1,5 @@
 # ======================================================================
-# cts_budgets.tcl : SRAM clocks, csr_clk insertion, port budgets, repair
+# cts_budgets.tcl : SRAM clocks, scan relink, csr_clk, budgets, repair
 # ======================================================================
 
 set block [ord::get_db_block]
@@ -108,6 +108,180 @@ foreach entry $::tac_sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------
+# Scan chains dealt out by clock leaf
+# ----------------------------------------------------------------------
+
+# Chains stitched by placement alone changed leaf, and often clock tree,
+# at 3,690 of their 8,714 links in run final-1, and hold repair made up
+# the skew there with up to six buffers a link. Now that the leaves
+# exist, the flops of each clock are dealt out to its chains leaf by leaf
+# in strips from west to east, so that a link crosses leaves only where
+# its chain moves on to the next leaf. Each chain keeps its length and
+# its end flops, and with them its scan ports.
+proc ::tac_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::tac_by_x {a b} { expr {[lindex [::tac_centre $a] 0] - [lindex [::tac_centre $b] 0]} }
+
+# The flops of one leaf from the one nearest to the last flop placed,
+# each time on to the nearest that is left.
+proc ::tac_walk {from flops} {
+    set path {}
+    lassign [::tac_centre $from] x y
+    while {[llength $flops]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach inst $flops {
+            lassign [::tac_centre $inst] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set inst [lindex $flops $best]
+        set flops [lreplace $flops $best $best]
+        lappend path $inst
+        lassign [::tac_centre $inst] x y
+    }
+    return $path
+}
+
+# Leaf groups of a list of flops, each as {leaf x y members}, with the
+# mean location of the members.
+proc ::tac_leaf_groups {flops} {
+    set members {}
+    foreach inst $flops {
+        dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set groups {}
+    dict for {leaf list} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $list {
+            lassign [::tac_centre $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lappend groups [list $leaf [expr {$sum_x / [llength $list]}] [expr {$sum_y / [llength $list]}] $list]
+    }
+    return $groups
+}
+
+set record [open $::env(RESULTS_DIR)/scan_chains.tsv]
+gets $record
+set chain_flops {}
+set chain_clock {}
+while {[gets $record line] >= 0} {
+    lassign [split $line \t] chain position clock name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "cts_budgets: scan flop $name of chain $chain is gone" }
+    dict lappend chain_flops $chain $inst
+    dict set chain_clock $chain $clock
+}
+close $record
+
+foreach clock {clk csr_clk} {
+    set chains [lsort -integer [dict keys [dict filter $chain_clock value $clock]]]
+    set pool {}
+    foreach chain $chains {
+        lappend pool {*}[lrange [dict get $chain_flops $chain] 1 end-1]
+    }
+    set dealt {}
+    foreach group [lsort -integer -index 1 [::tac_leaf_groups $pool]] {
+        lappend dealt {*}[lsort -command ::tac_by_x [lindex $group 3]]
+    }
+
+    # Within a chain the leaves west of the middle are visited going
+    # south and the others going north, so that both ends stay by the
+    # scan pins on the north edge.
+    set first 0
+    foreach chain $chains {
+        set flops  [dict get $chain_flops $chain]
+        set count  [expr {[llength $flops] - 2}]
+        set groups [lsort -integer -index 1 [::tac_leaf_groups [lrange $dealt $first [expr {$first + $count - 1}]]]]
+        incr first $count
+        set half   [expr {[llength $groups] / 2}]
+        set order  [list [lindex $flops 0]]
+        foreach group [concat [lsort -integer -decreasing -index 2 [lrange $groups 0 [expr {$half - 1}]]] \
+                              [lsort -integer -index 2 [lrange $groups $half end]]] {
+            lappend order {*}[::tac_walk [lindex $order end] [lindex $group 3]]
+        }
+        lappend order [lindex $flops end]
+        dict set chain_flops $chain $order
+    }
+}
+
+# Relink every scan input to the QN net of its new predecessor. A buffer
+# that placement put on an old link and that now drives nothing is
+# removed.
+set old_nets {}
+dict for {chain flops} $chain_flops {
+    foreach inst [lrange $flops 1 end] {
+        set si [$inst findITerm SI]
+        lappend old_nets [$si getNet]
+        $si disconnect
+    }
+}
+dict for {chain flops} $chain_flops {
+    set previous [lindex $flops 0]
+    foreach inst [lrange $flops 1 end] {
+        [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+        set previous $inst
+    }
+}
+set removed 0
+set destroyed {}
+while {[llength $old_nets]} {
+    set old_nets [lassign $old_nets net]
+    if {[dict exists $destroyed $net] || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    dict set destroyed $net 1
+    lappend old_nets $input
+    incr removed
+}
+
+# The placement record stays as it is, since the floorplan check traces
+# the chains on the placed database against it. The order from here on
+# is recorded beside it.
+set record [open $::env(RESULTS_DIR)/scan_chains_cts.tsv w]
+puts $record "chain\tposition\tclock\tinstance"
+set links 0
+set ::tac_leaf_links {}
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+    set position 0
+    set previous ""
+    foreach inst [dict get $chain_flops $chain] {
+        puts $record "$chain\t$position\t[dict get $chain_clock $chain]\t[$inst getName]"
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr links
+            lappend ::tac_leaf_links "[$inst getName]/SI"
+        }
+        set previous $leaf
+        incr position
+    }
+}
+close $record
+puts "cts_budgets: scan chains relinked by leaf, $links links between leaves, $removed link buffers removed"
+
+# ----------------------------------------------------------------------
 # csr_clk matched to the insertion delay of clk
 # ----------------------------------------------------------------------
 
@@ -143,6 +317,38 @@ puts [format "cts_budgets: %d buffers at the csr_clk root, mean arrival now %.1f
 # The port delays count from the mean clock arrival, which exists only
 # once the tree is built, so the SDC is read again here.
 source $::env(TAC_SDC_FILE)
+
+# Hold repair works to HOLD_SLACK_MARGIN everywhere. The SRAM inputs and
+# the paths from clk to csr_clk read up to 23 ps worse at sign-off than
+# at global route in run final-1, against 12 ps elsewhere, so they get
+# the rest of their own margin as a minimum delay. The 4_cts.sdc written
+# after this hook carries it on to the repair at global route.
+set sram_inputs {}
+foreach entry $::tac_sram_clock_pins {
+    foreach pin [get_pins -of_objects [get_cells [lindex $entry 0]] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} { lappend sram_inputs $pin }
+    }
+}
+set sram_extra [expr {$::env(TAC_SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+set csr_extra  [expr {$::env(TAC_CSR_CAPTURE_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+set_min_delay $sram_extra -to $sram_inputs
+set_min_delay $csr_extra  -from [get_clocks clk] -to [get_clocks csr_clk]
+puts [format "cts_budgets: %d SRAM inputs and clk to csr_clk held %s and %s ps over the margin" \
+          [llength $sram_inputs] $sram_extra $csr_extra]
+
+# A scan link between two leaves read up to 12.3 ps worse at sign-off than
+# at global route in run final-1, and one within a leaf at most 6 ps, so
+# only the links between leaves get more.
+set leaf_extra [expr {$::env(TAC_SCAN_LEAF_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+set leaf_pins  {}
+foreach name $::tac_leaf_links {
+    lappend leaf_pins {*}[get_pins -quiet $name]
+}
+if {[llength $leaf_pins] != [llength $::tac_leaf_links]} {
+    error "cts_budgets: [llength $::tac_leaf_links] scan links between leaves, [llength $leaf_pins] pins found"
+}
+set_min_delay $leaf_extra -to $leaf_pins
+puts [format "cts_budgets: %d scan links between leaves held %s ps over the margin" [llength $leaf_pins] $leaf_extra]
 
 detailed_placement
 estimate_parasitics -placement
