@@ -51,6 +51,18 @@ placed and clock-tree databases of that run.
    * - ``scripts/xprop.sh``
      - resets never asserted (``+reset_cycles=0``); both stages of the register reset synchronizer with RESETN tied high
      - XPROP FAILED with 41 unknown outputs, or with X on ``cap_tready``, the AXI4-Lite handshakes and ``csr_irq``, exit 1
+   * - ``scripts/hold_record.tcl`` (final-1 databases)
+     - the first 100 kB of ``6_final.odb``; a missing file; a copy with an unconnected buffer named ``hold900001``
+     - HOLD FAIL ("cannot read ... (ORD-0054)", "cannot read ...", "1 hold buffers could not be classified"), exit 1; HOLD PASS with 5,723 buffers classified on ``6_final.odb``
+   * - ``scripts/clock_insertion.tcl`` (final-1)
+     - a truncated SPEF; a missing database; the Liberty list without the SRAM view; SS and FF views mixed; an SDC with a clock on ``scan_en``
+     - INSERTION FAIL ("syntax error", "cannot read", "1 masters have no Liberty view", "mixes the corners FF, SS", "no registers timed on scan"), exit 1
+   * - ``scripts/worst_paths.tcl`` (final-1)
+     - a missing database, SPEF or SDC; the corner variable unset
+     - exit 1 with the missing file named; the six corner and mode runs give sign-off's worst slack
+   * - ``scripts/band_record.tcl``, register map (final-1)
+     - a copy with the map entry of ``u_erasure square[*]`` removed
+     - BAND FAIL ("32 registers of the correction path and fit lanes have no class, first u_erasure.square[*].q"), exit 1
 
 The model checks fail when a vector file is edited or an extra file is
 added. Each script also stops with a failure when its tool, database,
