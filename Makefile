@@ -144,3 +144,19 @@ ci-function:
 
 ci-model:
 	TAC_MODEL_SCRATCH=$(abspath $(BUILD))/model $(PYTHON) model/test_model.py
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# Views for the SoC from the signed-off database and the extraction of
+# the last sign-off run, which writes to its default folder. Name the run
+# with HANDOFF_RUN in the environment: a variable on make's command line
+# enters every stage key and would rebuild the layout.
+.PHONY: handoff
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+HANDOFF     := $(BUILD)/handoff
+
+handoff: $(RESULTS)/6_final.gds
+	RESULTS_DIR=$(abspath $(RESULTS)) SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)) PYTHON=$(PYTHON) THREADS=$(NUM_CORES) \
+	    scripts/handoff.sh $(HANDOFF)

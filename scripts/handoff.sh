@@ -1,0 +1,150 @@
+#!/usr/bin/env bash
+# ======================================================================
+# handoff.sh : SoC views of the signed-off block
+# ======================================================================
+# usage: scripts/handoff.sh OUT_DIR   (environment as the Makefile sets it)
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+tools_root=$(cd "$here/.." && pwd)
+out=${1:?usage: scripts/handoff.sh OUT_DIR}
+results=${RESULTS_DIR:?RESULTS_DIR must name the flow results}
+signoff=${SIGNOFF_DIR:?SIGNOFF_DIR must name the sign-off output folder}
+# PROJECT_ROOT lets the views of a run built in another clone take that
+# clone's constraints. The run is named by HANDOFF_RUN.
+root=$(cd "${PROJECT_ROOT:-$tools_root}" && pwd)
+run=${HANDOFF_RUN:-$results}
+python=${PYTHON:-python3}
+threads=${THREADS:-2}
+: "${FLOW_HOME:?FLOW_HOME must name the ORFS flow directory}"
+
+design=hawkbit_tac
+corners=(SS TT FF)
+modes=(func shift)
+odb=$results/6_final.odb
+gds=$results/6_final.gds
+
+fail() {
+  echo "handoff: $*" >&2
+  exit 1
+}
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+inputs=("$odb" "$gds" "$signoff/report.json" "$signoff/parasitics/SS.tcl"
+        "$root/constraints/hawkbit_tac.sdc" "$tools_root/scripts/band_record.tcl")
+for corner in "${corners[@]}"; do
+  inputs+=("$signoff/parasitics/$corner.spef")
+  for mode in "${modes[@]}"; do
+    inputs+=("$root/constraints/$mode.sdc" "$signoff/timing/$mode/$corner/sta.tcl")
+  done
+done
+for file in "${inputs[@]}"; do
+  [[ -s $file ]] || fail "missing input $file"
+done
+
+# Liberty lists as sign-off loaded each mode and corner, with its own
+# copies of the sequential libraries
+liberty_list() {
+  local script=$signoff/timing/$1/$2/sta.tcl list
+  list=$(sed -n 's/^set ::so::libs \[list \(.*\)\]$/\1/p' "$script" | tr -d '"')
+  [[ -n $list ]] || fail "no Liberty list in $script"
+  for lib in $list; do
+    [[ -s $lib ]] || fail "missing Liberty $lib (from $script)"
+  done
+  echo "$list"
+}
+
+# An earlier hand-off, whole or cut short, is replaced. Any other folder
+# is left alone.
+if [[ -e $out ]]; then
+  [[ -f $out/MANIFEST || -d $out/work || -z $(ls -A "$out") ]] || fail "$out exists and holds no earlier hand-off"
+  rm -rf "$out"
+fi
+work=$out/work
+mkdir -p "$work"
+out=$(cd "$out" && pwd)
+work=$out/work
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if ! "$@" > "$work/$name.log" 2>&1; then
+    grep -v 'STA-1212' "$work/$name.log" | tail -n 5 >&2
+    fail "$name failed, see $work/$name.log"
+  fi
+  grep -E '^(handoff|arrival|worst|pins|abstract|netlists|hawkbit_tac)' "$work/$name.log" || true
+}
+
+export HANDOFF_ODB=$odb HANDOFF_OUT=$out HANDOFF_WORK=$work HANDOFF_ROOT=$root PYTHON=$python
+
+# ----------------------------------------------------------------------
+# Layout, abstract and netlists
+# ----------------------------------------------------------------------
+
+cp "$gds" "$out/$design.gds"
+step physical openroad -threads "$threads" -no_init -exit "$here/handoff_physical.tcl"
+
+# ----------------------------------------------------------------------
+# Constraints and timing models, one openroad run per mode and corner
+# ----------------------------------------------------------------------
+
+{
+  echo "Timing exceptions of $design and the reason given for each"
+  echo
+} > "$out/exceptions.txt"
+
+for corner in "${corners[@]}"; do
+  spef=$signoff/parasitics/$corner.spef
+  cp "$spef" "$out/$design.$corner.spef"
+  for mode in "${modes[@]}"; do
+    libs=$(liberty_list "$mode" "$corner")
+    arrivals=$work/arrival.$mode.$corner
+    HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=constraints/$mode.sdc HANDOFF_ARRIVALS=$arrivals \
+    HANDOFF_PORT_SLACK=$work/ports.signoff.$mode.$corner \
+      step "arrival.$mode.$corner" openroad -threads "$threads" -no_init -exit "$here/handoff_timing.tcl"
+
+    notes=()
+    [[ $corner == SS ]] && notes=(--exceptions "$out/exceptions.txt")
+    step "sdc.$mode.$corner" "$python" "$here/handoff_sdc.py" --root "$root" --sdc "$root/constraints/$mode.sdc" \
+      --mode "$mode" --corner "$corner" --arrivals "$arrivals" --out "$out/$design.$mode.$corner.sdc" "${notes[@]}"
+    # The hand-off SDC is timed again, so that its port slack can be set
+    # beside sign-off's in the manifest.
+    HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=$out/$design.$mode.$corner.sdc HANDOFF_ROOT=$out \
+    HANDOFF_ARRIVALS= HANDOFF_PORT_SLACK=$work/ports.handoff.$mode.$corner \
+      step "ports.$mode.$corner" openroad -threads "$threads" -no_init -exit "$here/handoff_timing.tcl"
+
+    step "view_sdc.$mode.$corner" "$python" "$here/handoff_sdc.py" --root "$root" --sdc "$root/constraints/$mode.sdc" \
+      --mode "$mode" --corner "$corner" --arrivals "$arrivals" --out "$work/view.$mode.$corner.sdc" --view
+
+    HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=$work/view.$mode.$corner.sdc \
+    HANDOFF_LIBRARY=${design}_${mode}_$corner HANDOFF_LIBERTY=$out/$design.$mode.$corner.lib \
+      step "liberty.$mode.$corner" openroad -threads "$threads" -no_init -exit "$here/handoff_liberty.tcl"
+  done
+done
+
+# ----------------------------------------------------------------------
+# Stage slack record
+# ----------------------------------------------------------------------
+
+# The record exits 1 when the band fails. That is a finding to report,
+# not a failed step, so only a missing table stops the hand-off.
+echo "== band"
+band_status=0
+(cd "$tools_root" && RECORD_ODB=$odb SPEF_SLOW=$signoff/parasitics/SS.spef \
+  SLOW_LIB_FILES="$(liberty_list func SS)" TAC_SDC_FILE=$root/constraints/hawkbit_tac.sdc \
+  openroad -threads "$threads" -no_init -exit scripts/band_record.tcl) > "$work/band.log" 2>&1 || band_status=$?
+"$python" "$here/handoff_band.py" --record "$tools_root/scripts/band_record.tcl" --status "$band_status" \
+  "$work/band.log" "$out/band.txt" || fail "no stage slack record, see $work/band.log"
+
+# ----------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------
+
+"$python" "$here/handoff_manifest.py" --out "$out" --run "$run" --design "$design" \
+  --odb "$odb" --signoff "$signoff" --project "$root" --tools "$tools_root" \
+  || fail "manifest not written"
+echo "handoff: views in $out"
