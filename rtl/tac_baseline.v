@@ -258,15 +258,16 @@ module tac_baseline (
   end
 
   // ====================================================================
-  // Stage 0: amp e[w] in carry-save form
+  // Stage 0: amp e[w] as three rows
   // ====================================================================
 
   localparam SOPS = 9;
   localparam SW   = 34;
-  localparam SLV  = 4;
+  localparam SLV  = 3;
 
   reg  [SW-1:0] bl_s0_scale_sum;
   reg  [SW-1:0] bl_s0_scale_carry;
+  reg  [SW-1:0] bl_s0_scale_third;
 
   generate
     begin : scale_mul
@@ -317,6 +318,7 @@ module tac_baseline (
       always @(posedge clk) begin
         bl_s0_scale_sum   <= tree[SW * SOPS * SLV +: SW];
         bl_s0_scale_carry <= tree[SW * (SOPS * SLV + 1) +: SW];
+        bl_s0_scale_third <= tree[SW * (SOPS * SLV + 2) +: SW];
       end
     end
   endgenerate
@@ -330,10 +332,18 @@ module tac_baseline (
 
   generate
     begin : scale_add
+      wire [SW-1:0] x = bl_s0_scale_sum;
+      wire [SW-1:0] y = bl_s0_scale_carry;
+      wire [SW-1:0] z = bl_s0_scale_third;
+      (* keep = "true" *) wire [SW-1:0] half_sum;
+      (* keep = "true" *) wire [SW-1:0] half_carry;
+      wire [SW-1:0] major = (x & y) | (x & z) | (y & z);
+      assign half_sum   = x ^ y ^ z;
+      assign half_carry = {major[SW-2:0], 1'b0};
       (* keep = "true" *) wire [SW*7-1:0] gen;
       (* keep = "true" *) wire [SW*7-1:0] pro;
-      assign gen[SW-1:0] = bl_s0_scale_sum & bl_s0_scale_carry;
-      assign pro[SW-1:0] = bl_s0_scale_sum ^ bl_s0_scale_carry;
+      assign gen[SW-1:0] = half_sum & half_carry;
+      assign pro[SW-1:0] = half_sum ^ half_carry;
       for (l = 0; l < 6; l = l + 1) begin : prefix
         for (b = 0; b < SW; b = b + 1) begin : col
           if (b >= (1 << l)) begin : merge
@@ -351,24 +361,63 @@ module tac_baseline (
     end
   endgenerate
 
-  // word 0 sees e[0], which is 1.0 only when the onset is point 0
   always @(posedge clk) begin
-    if (pass_start)
-      bl_s1_scale <= (onset_point == 10'd0) ? {est_amplitude[15], est_amplitude} : 17'd0;
-    else if (!bl_odd)
+    if (!bl_odd)
       bl_s1_scale <= bl_scale_round;
   end
+
+  // Word 0 sees e[0], which is 1.0 only when the onset is point 0. Its
+  // scale is held in bl_s1_start and picked in stage 2, because
+  // pass_start arrives late through its buffer tree. Three kept copies
+  // of the flag drive the select, six bits each.
+  reg  [16:0] bl_s1_start;
+  reg         bl_s1_first;
+  (* keep = "true" *) reg [2:0] bl_s1_first_p;
+  wire        bl_first_next = pass_start | (bl_odd & bl_s1_first);
+
+  always @(posedge clk) begin
+    if (!bl_s1_first)
+      bl_s1_start <= (onset_point == 10'd0) ? {est_amplitude[15], est_amplitude} : 17'd0;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      bl_s1_first <= 1'b0;
+    else
+      bl_s1_first <= bl_first_next;
+  end
+
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : first_copy
+      (* keep = "true" *)
+      always @(posedge clk) begin
+        if (rst)
+          bl_s1_first_p[i] <= 1'b0;
+        else
+          bl_s1_first_p[i] <= bl_first_next;
+      end
+    end
+  endgenerate
 
   // ====================================================================
   // Stage 2: negated integer baseline, rne(-(ofs + scale), 4)
   // ====================================================================
 
-  reg  [13:0] bl_s2_base;
+  // Only the low byte of b is added in stage 4. The high part u = b[13:8]
+  // + k, with k = carry - sign of the sample in {-1, 0, +1}, is the same
+  // for every sample of the word, so its clamp flags and bits 9:8 are
+  // formed here for all three k. Index 0, 1 and 2 hold k = -1, 0 and +1.
+  reg  [7:0]  bl_s2_base;
+  reg  [2:0]  bl_s2_high;
+  reg  [2:0]  bl_s2_low;
+  reg  [5:0]  bl_s2_top;
 
   generate
     begin : base_add
       wire [17:0] x = ~{{2{bl_offset[15]}}, bl_offset};
-      wire [17:0] y = ~{bl_s1_scale[16], bl_s1_scale};
+      wire [16:0] first = {{5{bl_s1_first_p[2]}}, {6{bl_s1_first_p[1]}}, {6{bl_s1_first_p[0]}}};
+      wire [16:0] scale = (first & bl_s1_start) | (~first & bl_s1_scale);
+      wire [17:0] y = ~{scale[16], scale};
       wire [17:0] z = 18'd10;
       (* keep = "true" *) wire [17:0] half_sum;
       (* keep = "true" *) wire [17:0] half_carry;
@@ -393,7 +442,31 @@ module tac_baseline (
       wire [17:0] total = pro[17:0] ^ {gen[18 * 5 +: 17], 1'b0};
       wire        tie   = ~|total[3:0];
       always @(posedge clk) begin
-        bl_s2_base <= {total[17:5], total[4] & ~tie};
+        bl_s2_base <= {total[11:5], total[4] & ~tie};
+      end
+
+      // u = h + k with h = b[13:8] clamps high for h >= 2 - k and low for
+      // h <= -3 - k; the compares are written out on h to keep the
+      // increment off the path
+      wire [5:0] h = total[17:12];
+      wire [2:0] high;
+      wire [2:0] low;
+      wire [5:0] bits;
+      assign high[0] = ~h[5] & (|h[4:2] | (h[1] & h[0]));
+      assign high[1] = ~h[5] & (|h[4:1]);
+      assign high[2] = ~h[5] & (|h[4:0]);
+      assign low[0]  = h[5] & ~(&h[4:0]);
+      assign low[1]  = h[5] & ~(&h[4:1]);
+      assign low[2]  = h[5] & ~(&h[4:2] & (h[1] | h[0]));
+      assign bits[1:0] = {h[1] ^ ~h[0], ~h[0]};
+      assign bits[3:2] = h[1:0];
+      assign bits[5:4] = {h[1] ^ h[0], ~h[0]};
+      for (i = 0; i < 3; i = i + 1) begin : step
+        always @(posedge clk) begin
+          bl_s2_high[i]         <= high[i];
+          bl_s2_low[i]          <= low[i];
+          bl_s2_top[2 * i +: 2] <= high[i] ? 2'b01 : low[i] ? 2'b10 : bits[2 * i +: 2];
+        end
       end
     end
   endgenerate
@@ -409,6 +482,7 @@ module tac_baseline (
   (* keep = "true" *) reg bl_s3_pick_2;
   (* keep = "true" *) reg bl_s3_pick_3;
   wire [3:0] bl_s3_pick = {bl_s3_pick_3, bl_s3_pick_2, bl_s3_pick_1, bl_s3_pick_0};
+  (* keep = "true" *) reg bl_s3_pick_raw;
   reg         bl_s3_live;
   reg  [3:0]  bl_s3_flags;
   reg  [9:0]  bl_s3_index;
@@ -454,6 +528,16 @@ module tac_baseline (
       bl_s3_pick_3 <= rw_valid;
   end
 
+  // The raw output reads its own select, so that the four lane copies
+  // drive only the adders.
+  (* keep = "true" *)
+  always @(posedge clk) begin
+    if (rst)
+      bl_s3_pick_raw <= 1'b0;
+    else
+      bl_s3_pick_raw <= rw_valid;
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       bl_s3_later <= 1'b0;
@@ -475,30 +559,35 @@ module tac_baseline (
   wire [9:0]  bl_quad_index = bl_pick_later ? bl_s3_index : rw_index;
   wire [39:0] bl_quad_corr;
 
+  // low byte add, then the flags of the high part picked by k
   generate
     for (i = 0; i < 4; i = i + 1) begin : sample
-      assign bl_quad_raw[8 * i +: 8] = bl_s3_pick[i] ? bl_s3_raw[8 * i +: 8] : rw_data[8 * i +: 8];
-      wire [14:0] x = {{7{bl_quad_raw[8 * i + 7]}}, bl_quad_raw[8 * i +: 8]};
-      wire [14:0] y = {bl_s2_base[13], bl_s2_base};
-      (* keep = "true" *) wire [15*5-1:0] gen;
-      (* keep = "true" *) wire [15*5-1:0] pro;
-      assign gen[14:0] = x & y;
-      assign pro[14:0] = x ^ y;
-      for (l = 0; l < 4; l = l + 1) begin : prefix
-        for (b = 0; b < 15; b = b + 1) begin : col
+      assign bl_quad_raw[8 * i +: 8] = bl_s3_pick_raw ? bl_s3_raw[8 * i +: 8] : rw_data[8 * i +: 8];
+      wire [7:0] x = bl_s3_pick[i] ? bl_s3_raw[8 * i +: 8] : rw_data[8 * i +: 8];
+      wire [7:0] y = bl_s2_base;
+      (* keep = "true" *) wire [8*4-1:0] gen;
+      (* keep = "true" *) wire [8*4-1:0] pro;
+      assign gen[7:0] = x & y;
+      assign pro[7:0] = x ^ y;
+      for (l = 0; l < 3; l = l + 1) begin : prefix
+        for (b = 0; b < 8; b = b + 1) begin : col
           if (b >= (1 << l)) begin : merge
-            assign gen[15 * (l + 1) + b] = gen[15 * l + b] | (pro[15 * l + b] & gen[15 * l + b - (1 << l)]);
-            assign pro[15 * (l + 1) + b] = pro[15 * l + b] & pro[15 * l + b - (1 << l)];
+            assign gen[8 * (l + 1) + b] = gen[8 * l + b] | (pro[8 * l + b] & gen[8 * l + b - (1 << l)]);
+            assign pro[8 * (l + 1) + b] = pro[8 * l + b] & pro[8 * l + b - (1 << l)];
           end else begin : hold
-            assign gen[15 * (l + 1) + b] = gen[15 * l + b];
-            assign pro[15 * (l + 1) + b] = pro[15 * l + b];
+            assign gen[8 * (l + 1) + b] = gen[8 * l + b];
+            assign pro[8 * (l + 1) + b] = pro[8 * l + b];
           end
         end
       end
-      wire [14:0] total = pro[14:0] ^ {gen[15 * 4 +: 14], 1'b0};
-      wire        high  = ~total[14] & (|total[13:9]);
-      wire        low   = total[14] & ~(&total[13:9]);
-      wire [9:0]  clamp = high ? 10'h1FF : low ? 10'h200 : total[9:0];
+      wire [7:0] total = pro[7:0] ^ {gen[8 * 3 +: 7], 1'b0};
+      wire       carry = gen[8 * 3 + 7];
+      wire       up    = carry & ~x[7];
+      wire       down  = ~carry & x[7];
+      wire       high  = up ? bl_s2_high[2] : down ? bl_s2_high[0] : bl_s2_high[1];
+      wire       low   = up ? bl_s2_low[2] : down ? bl_s2_low[0] : bl_s2_low[1];
+      wire [1:0] top   = up ? bl_s2_top[5:4] : down ? bl_s2_top[1:0] : bl_s2_top[3:2];
+      wire [9:0] clamp = {top, (total | {8{high}}) & ~{8{low}}};
       assign bl_quad_corr[10 * i +: 10] = bl_quad_live ? clamp : 10'd0;
     end
   endgenerate

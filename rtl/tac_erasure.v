@@ -53,7 +53,8 @@ module tac_erasure (
 
   // The low six bits of err are those of y, so only y[19:6] -+ lambda
   // is added; the rounding increment enters as a third operand.
-  reg  [31:0] er_s8_error;
+  (* keep = "true" *) reg [31:0] er_s8_error;
+  (* keep = "true" *) reg [31:0] er_s8_code;
   reg  [5:0]  er_s8_tag;
   reg  [9:0]  er_s8_index;
 
@@ -89,8 +90,18 @@ module tac_erasure (
       wire [13:0] total = pro[13:0] ^ {gen[14 * 4 +: 13], 1'b0};
       wire        high  = ~total[13] & (|total[12:7]);
       wire        low   = total[13] & ~(&total[12:7]);
+      wire [7:0]  clamp = high ? 8'h7F : low ? 8'h80 : total[7:0];
+      (* keep = "true" *)
       always @(posedge clk) begin
-        er_s8_error[8 * i +: 8] <= high ? 8'h7F : low ? 8'h80 : total[7:0];
+        er_s8_error[8 * i +: 8] <= clamp;
+      end
+
+      // The Booth encoders of stage 9 read their own copy of q, so that
+      // the selects start ahead of the buffer tree of the row loads. Both
+      // copies are kept, since synthesis merges equal registers otherwise.
+      (* keep = "true" *)
+      always @(posedge clk) begin
+        er_s8_code[8 * i +: 8] <= clamp;
       end
     end
   endgenerate
@@ -117,18 +128,23 @@ module tac_erasure (
   generate
     for (i = 0; i < 4; i = i + 1) begin : square
       wire [7:0]  q      = er_s8_error[8 * i +: 8];
-      wire [8:0]  ext    = {q, 1'b0};
+      wire [8:0]  ext    = {er_s8_code[8 * i +: 8], 1'b0};
       wire [9:0]  single = {{2{q[7]}}, q};
       wire [9:0]  double = {q[7], q, 1'b0};
       wire [16*5-1:0] ops;
       wire [15:0] fix;
+      // The encoder outputs are kept, so that the copy of q drives only
+      // the encoders and the selects are not rebuilt inside every row bit.
       for (j = 0; j < 4; j = j + 1) begin : row
-        wire hi  = (j == 3) ? q[7] : ext[2 * j + 2];
+        wire hi  = ext[2 * j + 2];
         wire mid = ext[2 * j + 1];
         wire lo  = ext[2 * j];
-        wire minus = hi & ~(mid & lo);
-        wire twice = (hi & ~mid & ~lo) | (~hi & mid & lo);
-        wire once  = mid ^ lo;
+        (* keep = "true" *) wire minus;
+        (* keep = "true" *) wire twice;
+        (* keep = "true" *) wire once;
+        assign minus = hi & ~(mid & lo);
+        assign twice = (hi & ~mid & ~lo) | (~hi & mid & lo);
+        assign once  = mid ^ lo;
         wire [9:0] pick = ({10{once}} & single) | ({10{twice}} & double);
         wire [15:0] wide = {{6{pick[9]}}, pick} ^ {16{minus}};
         assign ops[16 * j +: 16] = wide << (2 * j);

@@ -213,8 +213,25 @@ module tac_fit_lane (
 
   localparam integer REC_LAST = tree_base(REC_ROWS, REC_LEVELS);
 
-  // fit basis rne(basis, 6), with the LSB cleared on an exact tie
-  wire [17:0] fit_round = basis + 18'd32;
+  // fit basis rne(basis, 6), with the LSB cleared on an exact tie; the
+  // carries of basis + 32 come from a prefix tree, because synthesis
+  // otherwise builds the increment as a ripple chain of about 400 ps
+  (* keep = "true" *) wire [13*5-1:0] fit_carry;
+  assign fit_carry[12:0] = {basis[16:5], 1'b1};
+
+  generate
+    for (lv = 0; lv < 4; lv = lv + 1) begin : fit_prefix
+      for (g = 0; g < 13; g = g + 1) begin : col
+        if (g >= (1 << lv)) begin : merge
+          assign fit_carry[13*(lv+1) + g] = fit_carry[13*lv + g] & fit_carry[13*lv + g - (1 << lv)];
+        end else begin : hold
+          assign fit_carry[13*(lv+1) + g] = fit_carry[13*lv + g];
+        end
+      end
+    end
+  endgenerate
+
+  wire [17:0] fit_round = {basis[17:5] ^ fit_carry[13*4 +: 13], basis[4:0]};
   wire [11:0] fit_basis = {fit_round[17:7], fit_round[6] & (|fit_round[5:0])};
 
   // Booth digits {neg, two, one} of the fit basis, one copy per product

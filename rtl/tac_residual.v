@@ -284,14 +284,16 @@ module tac_residual (
   reg           rs_s12_valid;
   reg           rs_s12_first;
   reg           rs_s12_last;
-  reg  [PW-1:0] rs_s12_point;
+  (* keep = "true" *) reg [PW-1:0] rs_s12_point;
   (* keep = "true" *) reg [PW-1:0] rs_s12_point_sq;
   (* keep = "true" *) reg [PW-1:0] rs_s12_point_flip;
+  (* keep = "true" *) reg [PW-1:0] rs_s12_point_code;
 
   always @(posedge clk) begin
     rs_s11_half <= rs_quad_sum;
   end
 
+  (* keep = "true" *)
   always @(posedge clk) begin
     if (rs_point_take)
       rs_s12_point <= rs_word_sum;
@@ -307,6 +309,16 @@ module tac_residual (
   always @(posedge clk) begin
     if (rs_point_take)
       rs_s12_point_flip <= ~rs_word_sum;
+  end
+
+  // The Booth encoders read their own copy, so that a select does not
+  // wait behind the buffer tree of the sixteen partial-product loads.
+  // Every copy is kept, since synthesis merges equal registers otherwise
+  // and hangs the lane and S_y loads of rs_s12_point on one of them.
+  (* keep = "true" *)
+  always @(posedge clk) begin
+    if (rs_point_take)
+      rs_s12_point_code <= rs_word_sum;
   end
 
   always @(posedge clk) begin
@@ -382,20 +394,24 @@ module tac_residual (
 
   generate
     begin : square
-      wire [15:0] ext = {rs_s12_point_sq, 1'b0};
+      wire [15:0] ext = {rs_s12_point_code, 1'b0};
       wire [16:0] single = {{2{rs_s12_point_sq[PW-1]}}, rs_s12_point_sq};
       wire [16:0] double = {rs_s12_point_sq[PW-1], rs_s12_point_sq, 1'b0};
       wire [16:0] single_flip = {{2{rs_s12_point_flip[PW-1]}}, rs_s12_point_flip};
       wire [16:0] double_flip = {rs_s12_point_flip[PW-1], rs_s12_point_flip, 1'b1};
       wire [QW*QOPS-1:0] ops;
       wire [QW-1:0] fix;
+      // kept encoder outputs, as in the erasure squares
       for (i = 0; i < 8; i = i + 1) begin : row
-        wire hi  = (i == 7) ? rs_s12_point_sq[PW-1] : ext[2 * i + 2];
+        wire hi  = (i == 7) ? rs_s12_point_code[PW-1] : ext[2 * i + 2];
         wire mid = ext[2 * i + 1];
         wire lo  = ext[2 * i];
-        wire minus = hi & ~(mid & lo);
-        wire twice = (hi & ~mid & ~lo) | (~hi & mid & lo);
-        wire once  = mid ^ lo;
+        (* keep = "true" *) wire minus;
+        (* keep = "true" *) wire twice;
+        (* keep = "true" *) wire once;
+        assign minus = hi & ~(mid & lo);
+        assign twice = (hi & ~mid & ~lo) | (~hi & mid & lo);
+        assign once  = mid ^ lo;
         wire [16:0] pick = ({17{once & ~minus}} & single) | ({17{twice & ~minus}} & double)
                          | ({17{once & minus}} & single_flip) | ({17{twice & minus}} & double_flip);
         wire [QW-1:0] wide = {{(QW - 17){pick[16]}}, pick};

@@ -32,8 +32,9 @@ no wire load).
          ``lane_s0_value``, ``lane_p0_zero``       residual output
    1     ``lane_s1_rrow0`` to ``lane_s1_rrow3``    Booth rows of e d, three 3:2 levels   641
                                                    to four rows
-   1     ``lane_s1_fit``, ``lane_s1_eydigit``,     e_f = rne(e, 6) and its Booth digits, 534
-         ``lane_s1_eedigit``                       one copy per product
+   1     ``lane_s1_fit``, ``lane_s1_eydigit``,     e_f = rne(e, 6) with a prefix tree    419
+         ``lane_s1_eedigit``                       for the carries of e + 32, and its
+                                                   Booth digits, one copy per product
    1     ``lane_count``, ``lane_s1_onset``         point count, next point is P0         632
    2     ``lane_s2_basis``                         two 3:2 levels, 40-bit Kogge-Stone    656
                                                    add, tie fix, onset select
@@ -44,9 +45,11 @@ no wire load).
    ===== ========================================= ===================================== ==========
 
 The arithmetic stages end between 615 and 683 ps, within a band of 68 ps.
-One lane maps to 5,192 cells. The prefix levels of every adder are kept
+One lane maps to 5,213 cells. The prefix levels of every adder are kept
 through synthesis, because area recovery otherwise folds a 40-bit
-Kogge-Stone adder into a ripple chain of about 1,150 ps.
+Kogge-Stone adder into a ripple chain of about 1,150 ps. The increment
+e + 32 of the fit basis has a kept prefix tree of its own for the same
+reason, since the flow had built it as a ripple of about 400 ps.
 
 Solver
 ~~~~~~

@@ -103,21 +103,37 @@ Baseline
 The basis loop steps once per word, and its registers hold e[w] in cycles
 2 w - 1 and 2 w. Word 0 and the first step are formed from the estimate
 inputs in the ``pass_start`` cycle, because the shadow copies are loaded
-at the end of it.
+at the end of it. The scale of word 0 is held in ``bl_s1_start`` and
+picked in stage 2 while ``bl_s1_first`` is set, so that ``pass_start``
+drives no data input of ``bl_s1_scale``.
+
+Stage 4 adds only the low byte of b to the sample. With the carry c out
+of that byte and the sample's sign bit r7, the high part of x - b is
+u = b[13:8] + k with k = c - r7 in {-1, 0, +1}, and the result saturates
+high for u >= 2 and low for u <= -3. Stage 2 forms the two clamp flags
+and bits 9:8 of u for all three values of k, so stage 4 only picks one
+set by k.
 
 .. table::
 
-   ====== ========================================= ===================================== ======
-   Cycle  Registers                                 Function                              ps
-   ====== ========================================= ===================================== ======
-   -1, 0  ``bl_loop_basis_p*``, ``bl_loop_flip_p*`` e[w], four copies with inverses       680
-   0      ``bl_loop_sum``, ``bl_loop_carry``        e d, Booth rows and five 3:2 levels   723
-   0      ``bl_s0_scale_sum``, ``_carry``           amp e, Booth rows and four 3:2 levels 613
-   1      ``bl_s1_scale``                           36-bit add, rne(amp e, 17)            599
-   2, 3   ``bl_s2_base``                            rne(-(ofs + scale), 4)                403
-   3      ``bl_s3_raw``, ``bl_s3_pick_*``           later quad and select copies          -
-   4      ``bl_s4_corr_q``, ``bl_s4_ahead_q``       quad select, sat10(x - b), zero fill  763
-   ====== ========================================= ===================================== ======
+   ====== ========================================= ======================================= ======
+   Cycle  Registers                                 Function                                ps
+   ====== ========================================= ======================================= ======
+   -1, 0  ``bl_loop_basis_p*``, ``bl_loop_flip_p*`` e[w], four copies with inverses         680
+   0      ``bl_loop_sum``, ``bl_loop_carry``        e d, Booth rows and five 3:2 levels     723
+   0      ``bl_s0_scale_sum``, ``_carry``,          amp e, Booth rows and three 3:2 levels  521
+          ``_third``                                to three rows
+   1      ``bl_s1_scale``                           3:2 level, 34-bit add, rne(amp e, 17)   575
+   1, 2   ``bl_s1_start``, ``bl_s1_first``          scale of word 0 and its select          274
+   2, 3   ``bl_s2_base``                            scale pick, rne(-(ofs + scale), 4),     577
+                                                    low byte of b
+   2, 3   ``bl_s2_high``, ``bl_s2_low``,            clamp flags and bits 9:8 of u for       694
+          ``bl_s2_top``                             k = -1, 0, +1
+   3      ``bl_s3_raw``, ``bl_s3_pick_*``           later quad and select copies, one per   -
+                                                    adder and one for the raw quad
+   4      ``bl_s4_corr_q``, ``bl_s4_ahead_q``       quad select, 8-bit add, pick by k,      620
+                                                    clamp, zero fill
+   ====== ========================================= ======================================= ======
 
 Equalizer
 ^^^^^^^^^
@@ -152,15 +168,19 @@ Erasure
 
 The window sum of sample 4 k + j is the tail j to 3 of quad k - 2, quads
 k - 1 to k + 1 and the head 0 to j - 1 of quad k + 2. Stage 12 adds all
-but the head, and stage 13 adds the head and compares in one step.
+but the head, and stage 13 adds the head and compares in one step. The
+squares of stage 9 take their Booth encoders from ``er_s8_code``, a kept
+copy of q, and their rows from ``er_s8_error``, with the encoder outputs
+kept as for the point square of the residual unit.
 
 .. table::
 
    ====== ================================== =================================== ======
    Cycle  Registers                          Function                            ps
    ====== ================================== =================================== ======
-   8      ``er_s8_error``                    sat8(rne(y -+ 64 lambda, 6))        743
-   9      ``er_s9_square``                   q squared, zero outside the window  794
+   8      ``er_s8_error``, ``er_s8_code``    sat8(rne(y -+ 64 lambda, 6)), and   712
+                                             a copy for the Booth encoders
+   9      ``er_s9_square``                   q squared, zero outside the window  826
    10     ``er_s10_part``                    quad sum, tails and heads of a quad 686
    11     ``er_s11_tail``                    delay                               -
    12     ``er_s12_level``, ``er_s12_early`` tail + three quad sums              650
@@ -172,6 +192,11 @@ Residual
 
 The decisions are copied into ``rs_s9_ahead``, ``rs_s9_dec`` and two
 ``rs_s10_dec`` copies, so that no decision bit drives more than 24 loads.
+The point is held in four kept copies. The Booth encoders of v squared
+read ``rs_s12_point_code`` alone, the rows read ``rs_s12_point_sq`` and
+``rs_s12_point_flip``, and ``rs_s12_point`` drives the lanes and S_y. The
+encoder outputs are kept wires, because synthesis otherwise folds each
+encoder into the rows and the copy again drives every row bit.
 
 .. table::
 
@@ -182,8 +207,9 @@ The decisions are copied into ``rs_s9_ahead``, ``rs_s9_dec`` and two
    9, 10  ``rs_s9_*``, ``rs_s10_dec_*``        decision copies                           -
    11     ``rs_s11_resid``                     u = x - sum g_j a[n+j-2]                  699
    11     ``rs_s11_half``                      sum of the earlier quad's u               559
-   12     ``rs_s12_point``, ``_sq``, ``_flip`` v, point flags                            724
+   12     ``rs_s12_point``, ``_sq``,           v, point flags                            695
+          ``_flip``, ``_code``
    13     ``rs_s13_sum_y``, ``rs_s13_count``   S_y, N                                    490
-   13     ``rs_s13_square_sum``, ``_carry``    v squared in carry-save form              775
+   13     ``rs_s13_square_sum``, ``_carry``    v squared in carry-save form              744
    14     ``rs_s14_sum_yy``                    S_yy                                      639
    ====== ==================================== ========================================= ======
