@@ -443,7 +443,9 @@ Implementation
 
 The RTL was frozen at commit 9e7bcff. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, given in its
-commit.
+commit. The one such change since, commit c917bef, moved logic between
+pipeline stages of the baseline, erasure, residual and lane units for the
+stage slack band and leaves every port cycle-exact.
 
 .. include:: units/stages.rst
 

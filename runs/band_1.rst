@@ -110,6 +110,5 @@ reset tree, whose buffering differs from run to run.
    ======================== ========= =========
 
 The solver RTL is unchanged, so the solver figures move with the
-placement only. The bench (``signoff run ... --only design,bench``,
-``so_bench_1``) passed 14 of 14 design and 14 of 14 bench items with a
+placement only. The bench (``signoff run ... --only design,bench``) passed 14 of 14 design and 14 of 14 bench items with a
 correction latency of 14. The path chain unit test passed 4,912 checks.

@@ -63,6 +63,30 @@ placed and clock-tree databases of that run.
    * - ``scripts/band_record.tcl``, register map (final-1)
      - a copy with the map entry of ``u_erasure square[*]`` removed
      - BAND FAIL ("32 registers of the correction path and fit lanes have no class, first u_erasure.square[*].q"), exit 1
+   * - ``scripts/scan_census.py`` (in ``scripts/scan_flush.sh``)
+     - the last row of chain 15 removed from the chain list
+     - SCAN CENSUS FAILED ("u_csr.cfg_det_floor[12]$_SDFFE_PP0P_: SDFHx1_ASAP7_75t_R off every chain with no reason", 8,729 on chains), exit 1
+   * - ``scripts/scan_census.py``
+     - ``u_csr_reset.sync_stage1`` added to the end of chain 15
+     - SCAN CENSUS FAILED ("DFFASRHQNx1_ASAP7_75t_R is not a scan flop", "csr_rst_n synchronizer, first stage, yet on chain 15"), exit 1
+   * - ``scripts/scan_census.py``
+     - the LVT sequential Liberty file left out
+     - SCAN CENSUS FAILED ("DFFASRHQNx1_ASAP7_75t_L: no Liberty view, so its class is not known", and the three SDFHx3 flops "not a scan flop"), exit 1
+   * - ``scripts/scan_flush.sh``
+     - ``SLOW_LIB_FILES`` unset
+     - SCAN FLUSH FAILED ("SLOW_LIB_FILES is not set, so no register can be told from logic"), exit 1
+   * - ``scripts/scan_sdf.sh``
+     - FF SDF with 2,000 ps added to the clock net of ``u_baseline.bl_s2_base[7]`` (chain 3) and 60 ps to that of ``u_residual.reduce[0].tree[1]`` (chain 7)
+     - chains 3 and 7 FAIL (measured 551 and 550 flops, 308 and 314 of 584 bits wrong), 440 SI window violations at ``u_residual.reduce[0].tree[1]`` (worst -5.5 ps), clock arrival up to 2,206 ps, SCAN SDF FAILED, exit 1; SCAN SDF PASSED at SS and FF with the SDF as written
+   * - ``scripts/scan_sdf.sh``
+     - SS SDF with every delay set to zero, as if the annotation had not taken
+     - all 16 chains shift correctly and Icarus reports no SDF message, yet SCAN SDF FAILED ("SS: earliest clock arrival 0.0 ps, so the SDF delays did not take"), exit 1
+
+The chain census and the SDF-annotated shift were shown on the files of
+run final-1. The zero-delay run shows why the clock arrival is checked,
+since the shift itself still passes without delays. Each script also stops
+with a failure when its tool, netlist, chain list, database, Liberty list
+or sign-off extraction is missing.
 
 The model checks fail when a vector file is edited or an extra file is
 added. Each script also stops with a failure when its tool, database,

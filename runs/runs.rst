@@ -28,6 +28,12 @@ estimates.
    place-5   4       placement      0.0        0         not run     not run    not run   15,716         scan chain 15 on csr_clk; as place-4
    route-1   4       sign-off       0.0        0         -11.5       0          5,850     16,013         setup +16.8 ps; see route_1.rst
    final-1   4       sign-off       0.0        0         +10.3       0          0         16,231         frozen RTL; setup +10.7 ps; final_1.rst
+   eco-1     4       ECO route      n/a        n/a       +10.2       n/a        n/a       16,231         stopped; whole block rerouted; eco_1.rst
+   hold-2    4       global route   -2.6       -17       +12.0       0          not run   n/a            1,354 hold buffers; hold.rst
+   hold-3    4       global route   -2.6       n/a       +12.0       0          not run   n/a            1,501 hold buffers; closing flow; hold.rst
+   band-1    4       placement      +38.9      0         not run     not run    not run   15,729         band 320.8 ps at placement; band_1.rst
+   band-2    4       placement      +31.6      0         not run     not run    not run   15,796         band 289.8 ps at placement; band_2.rst
+   band-3    4       global route   +30.6      0         not run     0          not run   15,801         band 210.1 ps placed, 241.9 ps GRT; band_3.rst
    ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
@@ -38,4 +44,15 @@ were moved to ``csr_clk`` in the constraints, and gave the same figures
 (the same placement and band record). Run route-1 took place-5 to GDS and
 through the first sign-off run (``route_1.rst``). Run final-1 is
 ``make signoff`` from a clean clone with the RTL frozen at 9e7bcff
-(``final_1.rst``).
+(``final_1.rst``). Its worst paths per mode and corner are analysed in
+``paths_final_1.rst``.
+
+Runs eco-1, hold-2 and hold-3 started from final-1's routed or placed
+database and show the figures at the stage they reached; hold-2 and
+hold-3 give setup at SS and hold at FF with global-route parasitics
+(``hold.rst``). Runs band-1 to band-3 built the three RTL attempts for
+the stage slack band from synthesis; their WNS is the flow's setup slack
+at placement, and the band figures use the band record that maps every
+register of the arithmetic units (``band_1.rst`` to ``band_3.rst``, with
+the diagnosis of final-1 in ``band_diagnosis.rst``). Area in these rows
+is the placed design area.

@@ -41,9 +41,13 @@ record clock       openroad -threads 2 -no_init -exit scripts/clock_record.tcl
 record vt          openroad -threads 2 -no_init -exit scripts/vt_record.tcl
 record utilization openroad -threads 2 -no_init -exit scripts/utilization_record.tcl
 record floorplan   openroad -threads 2 -no_init -exit scripts/check_floorplan.tcl
+record hold        openroad -threads 2 -no_init -exit scripts/hold_record.tcl
 
-# Gate-level simulations of the final netlist
+# Gate-level simulations of the final netlist. The SDF shift reads the
+# parasitics of the last sign-off run (SIGNOFF_DIR, by default its own
+# folder), so it fails when no sign-off has run.
 record chains      scripts/scan_flush.sh "$out/chains" "$final_netlist"
+record scan_sdf    scripts/scan_sdf.sh "$out/scan_sdf" "$final_netlist"
 record xprop       scripts/xprop.sh "$out/xprop" "$final_netlist"
 
 if (( ${#failed[@]} )); then

@@ -8,7 +8,9 @@ build=${1:?build folder required}
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$root/build/hawkbit_tac/results/asap7/hawkbit_tac/base
 netlist=${2:-$results/6_final.v}
-chains=${3:-$(dirname "$netlist")/scan_chains.tsv}
+# The clock tree stage relinks the chains by leaf and records the new
+# order beside the placement record, so that one is used where it exists.
+chains=${3:-$(ls "$(dirname "$netlist")"/scan_chains_cts.tsv "$(dirname "$netlist")"/scan_chains.tsv 2> /dev/null | head -n 1)}
 chain_count=16
 time_limit=600
 
@@ -18,9 +20,10 @@ fail() {
 }
 
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for tool in iverilog vvp awk timeout; do
+for tool in iverilog vvp awk timeout python3; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
+[ -n "$chains" ] || fail "no chain record beside $netlist"
 for file in "$netlist" "$chains" "$root/tb/scan_flush_tb.v"; do
   [ -s "$file" ] || fail "missing input $file"
 done
@@ -31,35 +34,25 @@ build=$(cd "$build" && pwd)
 # Chain record
 # ----------------------------------------------------------------------
 
-# Every chain must be listed with positions 0 to length - 1 on one clock.
-plusargs=$(awk -F '\t' -v count=$chain_count '
-  function error(message) { print "ERROR " message; bad = 1; exit 1 }
-  NR == 1 {
-    if ($0 != "chain\tposition\tclock\tinstance") error("header " $0)
-    next
-  }
-  NF != 4 || $1 !~ /^[0-9]+$/ || $2 !~ /^[0-9]+$/ { error("line " NR ": " $0) }
-  {
-    chain = $1 + 0
-    if (chain >= count)                             error("chain " chain " out of range")
-    if ($2 + 0 != length_of[chain])                 error("chain " chain " position " $2 " out of order")
-    if ($3 != "clk" && $3 != "csr_clk")             error("chain " chain " on clock " $3)
-    if (chain in clock_of && clock_of[chain] != $3) error("chain " chain " on two clocks")
-    clock_of[chain] = $3
-    length_of[chain]++
-  }
-  END {
-    if (bad) exit 1
-    mask = 0
-    for (chain = 0; chain < count; chain++) {
-      if (!(chain in clock_of)) error("chain " chain " not listed")
-      printf "+length%d=%d ", chain, length_of[chain]
-      if (clock_of[chain] == "csr_clk") mask += 2 ^ chain
-    }
-    printf "+csr_chains=%x\n", mask
-  }
-' "$chains")
+plusargs=$("$root/scripts/scan_plusargs.sh" "$chains" $chain_count)
 [ $? -eq 0 ] || fail "chain record $chains: $plusargs"
+
+# ----------------------------------------------------------------------
+# Chains against every register
+# ----------------------------------------------------------------------
+
+# Registers are told from logic by their Liberty function groups, so a
+# flop of any kind in the netlist is counted, on a chain or not.
+libraries=${SLOW_LIB_FILES:-}
+[ -n "$libraries" ] || fail "SLOW_LIB_FILES is not set, so no register can be told from logic"
+# The synthesis netlist beside it, if any, accounts for registers that
+# later stages removed. A failed census is reported after the shift.
+synthesis=$(dirname "$netlist")/1_2_yosys.v
+[ -s "$synthesis" ] && compare="--synthesis $synthesis" || compare=""
+python3 "$root/scripts/scan_census.py" $compare "$netlist" "$chains" $libraries \
+  > "$build/scan_census.log" 2>&1
+census=$?
+cat "$build/scan_census.log"
 
 # ----------------------------------------------------------------------
 # Cell models
@@ -128,4 +121,5 @@ grep -E '^(chain|ERROR)' "$build/scan_flush.log"
 passed=$(grep -cE '^chain +[0-9]+ .* PASS$' "$build/scan_flush.log")
 grep -q '^SCAN FLUSH PASSED' "$build/scan_flush.log" && [ "$passed" -eq $chain_count ] \
   || fail "$((chain_count - passed)) of $chain_count chains (see $build/scan_flush.log)"
+[ $census -eq 0 ] || fail "census: $(tail -n 1 "$build/scan_census.log")"
 grep '^SCAN FLUSH PASSED' "$build/scan_flush.log"
