@@ -71,12 +71,12 @@ test script.
      - high
      - Stage slacks spread 235 to 325 ps.
      - Arithmetic stages cut to 500 to 650 ps of logic, the spread closed by sizing and Vt.
-     - ``scripts/band_record.tcl`` on the extracted, propagated-clock timing of the routed run final-1 (its run record); not met (74.9 to 348.2 ps) and listed as open.
+     - ``scripts/band_record.tcl``, which maps every register of the arithmetic units to its stage, on the extracted, propagated-clock timing of the routed run close-1 (its run record) after three RTL attempts; not met (39.1 to 283.0 ps) and listed as open.
    * - DR-10
      - high
      - The middle column cannot hold the logic at 56%, and the outline sat near 62%.
      - The core is sized from the scan-replaced netlist, and the logic fills a U-shaped region.
-     - ``scripts/check_floorplan.tcl`` in CI; the run record of final-1 gives starting and final utilization, the global-route usage, the routed density map and the layout picture.
+     - ``scripts/check_floorplan.tcl`` in CI, which fails on any outline but the fixed one; the run record of close-1 gives starting (56.5%) and final (58.5%) utilization and the global-route usage, and the routed density map and the layout picture are those of close-1.
    * - DR-11
      - medium
      - The solver needs 125 to 130 cycles of 128 at eight lanes.

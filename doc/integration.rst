@@ -16,7 +16,7 @@ Outline
 
 ``hawkbit_tac`` is a hard macro for the ASAP7 PDK with one flat netlist.
 The SoC places two instances, one per actuator. The outline below is that
-of run final-1, read from its routed database.
+of run close-1, read from its routed database.
 
 .. table::
 
@@ -39,7 +39,7 @@ Every signal pin is a rectangle flush with the die edge, 0.084 x 0.024 um
 on M4 and 0.024 x 0.084 um on M5, placed on a 0.096 um pitch at the
 closest. The table gives each bus with the span of its pin centres, in x
 on the north edge and in y on the west and east edges, measured from the
-die origin in run final-1. The buses of the north edge are interleaved by
+die origin in run close-1. The buses of the north edge are interleaved by
 the pin placer, so the LEF of the hand-off (section 9) gives the position
 of every bit.
 
@@ -48,30 +48,30 @@ of every bit.
    ==================== ====== ======= ======= =========== ===========
    Bus                  Pins   Edge    Layer   From (um)   To (um)
    ==================== ====== ======= ======= =========== ===========
-   ``scan_in``          16     north   M5      27.468      174.444
-   ``scan_out``         16     north   M5      49.452      200.460
-   ``csr_araddr``       12     north   M5      91.884      206.796
-   ``csr_rdata``        32     north   M5      92.940      130.380
-   ``csr_arvalid``      1      north   M5      93.804
-   ``csr_arready``      1      north   M5      94.668
-   ``csr_rvalid``       1      north   M5      96.012
-   ``csr_rready``       1      north   M5      96.204
-   ``csr_wdata``        32     north   M5      106.092     133.356
-   ``csr_irq``          1      north   M5      107.532
-   ``csr_awaddr``       12     north   M5      109.260     206.604
-   ``csr_wstrb``        4      north   M5      109.548     117.228
-   ``csr_awvalid``      1      north   M5      112.428
-   ``csr_bresp``        2      north   M5      112.812     140.268
-   ``csr_bready``       1      north   M5      113.772
-   ``csr_awready``      1      north   M5      113.964
-   ``csr_bvalid``       1      north   M5      114.060
-   ``csr_wvalid``       1      north   M5      115.404
-   ``csr_wready``       1      north   M5      115.788
-   ``csr_rresp``        2      north   M5      117.132     117.324
-   ``csr_clk``          1      north   M5      129.996
-   ``csr_rst_n``        1      north   M5      137.100
-   ``rst_n``            1      north   M5      139.500
-   ``scan_mode``        1      north   M5      139.596
+   ``scan_in``          16     north   M5      23.820      179.820
+   ``scan_out``         16     north   M5      32.652      187.500
+   ``csr_arvalid``      1      north   M5      86.796
+   ``csr_arready``      1      north   M5      87.564
+   ``csr_araddr``       12     north   M5      87.948      206.796
+   ``csr_rready``       1      north   M5      88.620
+   ``csr_rvalid``       1      north   M5      88.716
+   ``csr_rdata``        32     north   M5      96.876      133.356
+   ``csr_irq``          1      north   M5      107.052
+   ``csr_wdata``        32     north   M5      108.684     142.188
+   ``csr_awaddr``       12     north   M5      110.220     206.604
+   ``rst_n``            1      north   M5      111.948
+   ``csr_rst_n``        1      north   M5      112.524
+   ``scan_mode``        1      north   M5      112.908
+   ``csr_bresp``        2      north   M5      115.788     121.164
+   ``csr_awvalid``      1      north   M5      115.884
+   ``csr_awready``      1      north   M5      116.652
+   ``csr_wstrb``        4      north   M5      116.748     119.436
+   ``csr_bready``       1      north   M5      116.844
+   ``csr_bvalid``       1      north   M5      117.228
+   ``csr_wvalid``       1      north   M5      119.052
+   ``csr_wready``       1      north   M5      120.300
+   ``csr_rresp``        2      north   M5      121.260     121.356
+   ``csr_clk``          1      north   M5      142.092
    ``clk``              1      north   M5      187.596
    ``scan_en``          1      north   M5      204.780
    ``cap_tdata``        32     west    M4      97.260      100.524
@@ -91,7 +91,7 @@ Supply pins
 
 The supply pins are the vertical M9 straps of the block's grid, which
 span the core. VDD and VSS alternate 5.4 um apart. The straps of run
-final-1 are listed below.
+close-1 are listed below.
 
 .. table::
 
@@ -158,7 +158,7 @@ Insertion delay
 ---------------
 
 The block's clock trees were measured on the routed database of run
-final-1 with the sign-off parasitics and Liberty, one corner per
+close-1 with the sign-off parasitics and Liberty, one corner per
 OpenROAD run, by ``scripts/clock_insertion.tcl``. Every arrival counts
 from the clock edge at the pin, driven as in the sign-off constraints by
 a ``BUFx4_ASAP7_75t_R`` with 10 fF on the pin, and is taken midway between
@@ -170,23 +170,23 @@ those of the sign-off run.
    ======= =========== =========== =========== =========== =========== ============
    Corner  Clock       Registers   Min (ps)    Mean (ps)   Max (ps)    SRAMs (ps)
    ======= =========== =========== =========== =========== =========== ============
-   SS      ``clk``     8,280       329.9       347.4       370.3       369.3
-   SS      ``csr_clk`` 454         362.0       371.8       377.5
-   TT      ``clk``     8,280       240.5       256.6       277.4       275.9
-   TT      ``csr_clk`` 454         264.2       273.7       279.2
-   FF      ``clk``     8,280       192.3       207.6       227.4       225.4
-   FF      ``csr_clk`` 454         207.9       217.5       223.1
+   SS      ``clk``     8,400       290.1       320.4       347.4       346.1
+   SS      ``csr_clk`` 454         341.5       347.6       355.0
+   TT      ``clk``     8,400       212.8       237.4       261.8       259.6
+   TT      ``csr_clk`` 454         249.7       255.2       262.2
+   FF      ``clk``     8,400       171.2       192.6       215.6       212.7
+   FF      ``csr_clk`` 454         196.9       202.2       209.3
    ======= =========== =========== =========== =========== =========== ============
 
 The SRAM column is the mean arrival at the eight SRAM clock pins. The
 pin's own net, from the driver model to the first cells of the tree,
-takes 66.0, 46.7 and 37.3 ps of the ``clk`` figures and 20.9, 13.1 and
+takes 63.7, 45.0 and 35.8 ps of the ``clk`` figures and 20.9, 13.2 and
 9.2 ps of the ``csr_clk`` figures at SS, TT and FF. A driver of another
-strength in the SoC changes that part. The extraction of run final-1 uses
+strength in the SoC changes that part. The extraction of run close-1 uses
 one set of RC rules, so the same parasitics serve all three corners.
 
 The SoC balances its tree to the pins. Inside the block ``csr_clk``
-arrives 24.4, 17.1 and 9.9 ps after ``clk`` at SS, TT and FF, and this
+arrives 27.2, 17.8 and 9.6 ps after ``clk`` at SS, TT and FF, and this
 difference is timed in the block's sign-off, so the SoC must not
 compensate for it. Note that the port budgets of section 4 count from the
 mean register arrival, so an SoC register that talks to the block sees
@@ -200,7 +200,7 @@ and the upstream divider of ``csr_clk`` must be bypassed, so that both
 pins carry the same waveform with aligned rising edges. The 20 ps limit
 between the pins still applies, because the shift constraints add it to
 the paths between the clocks as in functional mode. The trees are the
-same, and the sign-off of run final-1 gave the same insertion delays in
+same, and the sign-off of run close-1 gave the same insertion delays in
 both modes.
 
 Resets
@@ -282,9 +282,10 @@ sign-off limits.
    ===================== ======================================== =========== ======= ================== ============
 
 The reset paths carry no hold or removal check in either mode. In run
-final-1 the least setup slack of the block, +10.7 ps at SS, lies on the
+final-1 the least setup slack of the block, +10.7 ps at SS, lay on the
 path from ``det_tready`` to the load enables of the ``det_tdata``
-registers, so the 480 ps of ``det_tready`` leave no margin to spare.
+registers, so the 480 ps of ``det_tready`` leave little margin to spare.
+Run close-1 has +17.2 ps of setup slack at SS.
 
 Power and IR drop
 =================
@@ -292,7 +293,7 @@ Power and IR drop
 Power
 -----
 
-The power of one instance was taken by the sign-off of run final-1 at TT
+The power of one instance was taken by the sign-off of run close-1 at TT
 in functional mode over the workload testbench (42.9 us of activity from
 a zero-delay simulation, so glitch power is left out). The figures are
 listed below.
@@ -303,15 +304,15 @@ listed below.
    Group                          Power (mW)
    ============================== ==================
    SRAMs, eight                   40.81
-   sequential cells               6.92
+   sequential cells               7.09
    clock tree                     4.99
-   combinational cells            4.57
-   total                          57.29
+   combinational cells            4.32
+   total                          57.21
    of which leakage               1.06
    ============================== ==================
 
-At 0.7 V one instance therefore draws 81.8 mA on average, and two
-instances 164 mA.
+At 0.7 V one instance therefore draws 81.7 mA on average, and two
+instances 163 mA.
 
 SRAM supply load
 ----------------
@@ -334,8 +335,8 @@ block's straps.
    ====== =========== ========== ================== ===============================
    Rail   Drop (mV)   Drop (%)   Left for the SoC   Worst point in the block
    ====== =========== ========== ================== ===============================
-   VSS    9.42        1.35       0.65% (4.58 mV)    SRAM clock buffer (35.37, 43.74)
-   VDD    5.31        0.76       1.24% (8.69 mV)    ``clk`` tree buffer (102.33, 47.79)
+   VSS    9.44        1.35       0.65% (4.56 mV)    SRAM clock buffer (35.37, 43.74)
+   VDD    5.08        0.73       1.27% (8.92 mV)    ``clk`` tree buffer (79.22, 60.21)
    ====== =========== ========== ================== ===============================
 
 Note that the VSS share governs when the SoC budgets both rails alike.
@@ -343,9 +344,9 @@ Note that the VSS share governs when the SoC budgets both rails alike.
 Scan
 ====
 
-The block holds 16 scan chains with 8,730 flip-flops. The four flip-flops
+The block holds 16 scan chains with 8,850 flip-flops. The four flip-flops
 of the two reset synchronizers have an asynchronous reset and are on no
-chain. The chains of run final-1, as shifted in its chain record on the
+chain. The chains of run close-1, as shifted in its chain record on the
 final netlist, are listed below.
 
 .. table::
@@ -353,20 +354,20 @@ final netlist, are listed below.
    ========= ========================= =========== ========= ===========
    Chain     Ports                     Clock       Length    Inverting
    ========= ========================= =========== ========= ===========
-   0         ``scan_in[0]``,           ``clk``     551       yes
+   0         ``scan_in[0]``,           ``clk``     559       yes
              ``scan_out[0]``
-   1 to 6    ``scan_in[i]``,           ``clk``     552       no
+   1 to 6    ``scan_in[i]``,           ``clk``     560       no
              ``scan_out[i]``
-   7         ``scan_in[7]``,           ``clk``     551       yes
+   7         ``scan_in[7]``,           ``clk``     559       yes
              ``scan_out[7]``
-   8 to 14   ``scan_in[i]``,           ``clk``     552       no
+   8 to 14   ``scan_in[i]``,           ``clk``     560       no
              ``scan_out[i]``
    15        ``scan_in[15]``,          ``csr_clk`` 452       no
              ``scan_out[15]``
    ========= ========================= =========== ========= ===========
 
-Shift runs at 100 MHz, so a load of the longest chain takes 552 cycles
-(5.52 us). The tester must hold the following during shift.
+Shift runs at 100 MHz, so a load of the longest chain takes 560 cycles
+(5.60 us). The tester must hold the following during shift.
 
 .. table::
 
@@ -383,7 +384,7 @@ Shift runs at 100 MHz, so a load of the longest chain takes 552 cycles
 Every clock gate opens on ``scan_en``, so every chain shifts on each
 edge. In capture (``scan_mode`` 1, ``scan_en`` 0) the reset pins act
 directly on the registers and are ordinary tester inputs. Capture has no
-constraints of its own and was not timed in run final-1.
+constraints of its own and was not timed in runs final-1 or close-1.
 
 Estimates from the SRAM view
 ============================
@@ -393,10 +394,11 @@ TT and FF corners alike with a 10% derate instead of 5%. The figures
 below rest on it and are therefore estimates.
 
 * Every timing path into and out of the SRAMs at SS and FF. The least
-  hold slack of run final-1, +10.3 ps at FF, is on the SRAM write data.
+  hold slack of run close-1, +0.3 ps at FF, is on the SRAM write data
+  (``u_erasure.out_wdata[29]`` to ``u_out_bank[0]``).
 * The SRAM pin loads at SS and FF, among them the clock pins on the
   ``clk`` tree, and the SRAM column of the insertion delays.
-* The SRAM power and with it 40.8 of the 57.3 mW and both IR drops.
+* The SRAM power and with it 40.8 of the 57.2 mW and both IR drops.
 * The timing inside the block's Liberty views at SS and FF, wherever it
   passes an SRAM.
 
@@ -459,4 +461,6 @@ commit it was built from. The views are listed below.
    stage slack record             slack of every pipeline stage
    ============================== ==========================================
 
-The figures of this document are those of run final-1.
+The figures of this document are those of run close-1, unless a section
+names run final-1. Runs close-1 and release-1 were built from the same
+inputs at the same thread count.

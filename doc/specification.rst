@@ -463,7 +463,8 @@ sites of 0.054 um, with a margin of 2.16 um on each side. That gave 502
 rows of 3,765 sites. The die and core are now fixed settings of the flow,
 and the floorplan check fails on any other outline, so later netlists are
 judged by the starting utilization that they reach on it. The figures
-below are those of run final-1, which set the outline.
+below are those of run final-1, which set the outline. On it, run
+close-1 started at 56.5% and ended at 58.5% after routing.
 
 .. table::
 
@@ -501,15 +502,15 @@ Clocking
 --------
 
 ``clk`` and ``csr_clk`` enter on the north edge, where the pin placer
-puts them among the other north pins (in run final-1 at x = 187.6 and
-130.0 um). The tree of ``clk`` is built from the register
+puts them among the other north pins (in run close-1 at x = 187.6 and
+142.1 um). The tree of ``clk`` is built from the register
 sinks, and the SRAM clock pins join it after the tree is built. ``csr_clk``
 drives a small tree matched to the insertion delay of ``clk``. The two
 trees share no path. Each SRAM clock pin has a buffer of its own, fed from
 one level above the nearest register leaf, so that it sees the registers'
-insertion delay with a sharp edge. In run final-1 the mean register clock
-arrival at SS was 347 ps on ``clk`` and 372 ps on ``csr_clk``, with 40 ps of
-skew and 32.7 ps of clock slew at TT.
+insertion delay with a sharp edge. In run close-1 the mean register clock
+arrival at SS was 320 ps on ``clk`` and 348 ps on ``csr_clk``, with 57 ps of
+skew and 26.6 ps of clock slew at TT.
 
 Power grid and margins
 ----------------------
@@ -518,8 +519,8 @@ Signals route on M2 to M7. The supplies use M8 straps (horizontal, pitch
 11.34 um) and M9 straps (vertical, pitch 10.8 um) only, joined to the
 followpin rails on M1 and M2 and to the SRAMs' M4 supply pins by via
 stacks, whose cuts stand 114 nm apart at every level. The block's supply
-pins are the M9 straps. Run final-1 gave 1.35% of static IR drop against
-the 2% limit, at 57.3 mW of workload power.
+pins are the M9 straps. Run close-1 gave 1.35% of static IR drop against
+the 2% limit, at 57.2 mW of workload power.
 
 Setup is timed with 30 ps of uncertainty (50 ps between the two clocks),
 5% derates on cells and nets and 10% on the SRAMs, whose timing view is

@@ -2,9 +2,9 @@
 .. hold.rst : hold buffers of the clock tree and global route
 .. ======================================================================
 
-=====================================================
+=======================================================
 Runs hold-2 and hold-3: hold buffers by the path served
-=====================================================
+=======================================================
 
 Run final-1 carried 5,723 hold buffers (5,415 from the clock-tree stage,
 308 from global routing), repaired to 25 ps of margin everywhere. Run
