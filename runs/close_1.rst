@@ -98,8 +98,8 @@ The project's records on the routed database are listed below.
    floorplan      PASS       fixed outline, keep-outs, pins, chains, layers
    hold           PASS       1,519 hold buffers, 110.7 um2, 106.5 nW at TT
    chains         PASS       8,850 flops on 16 chains, 4 synchronizer flops off
-   scan_sdf       see below  SDF-annotated shift at SS and FF
-   xprop          see below  four-state reset simulation
+   scan_sdf       PASS       16 chains at SS and FF, 9,797 cells annotated, no window miss
+   xprop          PASS       13 outputs known after reset in 845 samples
    ============== ========== =========================================================
 
 The band record on final-1's routed database, with the same register
@@ -130,6 +130,11 @@ The hold buffers by class are given in the following table.
 
 Final-1 held 5,723 hold buffers (417.2 um2, 405.4 nW), 4,214 of them on
 scan links.
+
+The SDF-annotated shift took 26 and 28 minutes at SS and FF. Its least
+SI hold margin was 73.7 ps at SS and 29.3 ps at FF, without derates or
+uncertainty. Every record but the band passed, so ``make records`` exited
+with the band as its one failure.
 
 Not run here: the band at the fast corner, timing in capture mode, and
 the gate-level simulations at TT.
