@@ -46,7 +46,9 @@ Sign-off
 The sign-off command gave SIGNOFF PASS with 27 checks passed. Lock,
 frozen, antenna, rebuilt, levels and faults had nothing to judge, and the
 record check wrote ``runs/signoff.csv`` instead of comparing. The slack
-figures of both modes at each corner are listed below.
+figures of both modes at each corner are listed below. A second pass with
+``--release`` on the same database, once ``signoff.csv`` was written, gave
+SIGNOFF PASS with 28 checks, the record check comparing.
 
 .. table::
 
