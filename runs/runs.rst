@@ -35,6 +35,7 @@ estimates.
    band-2    4       placement      +31.6      0         not run     not run    not run   15,796         band 289.8 ps at placement; band_2.rst
    band-3    4       global route   +30.6      0         not run     0          not run   15,801         band 210.1 ps placed, 241.9 ps GRT; band_3.rst
    close-1   4       sign-off       0.0        0         +0.3        0          0         16,029         band RTL, hold flow; setup +17.2 ps; close_1.rst
+   release-1 4       sign-off       0.0        0         +0.3        0          0         16,029         release 1.0; setup +19.6 ps; release_1.rst
    ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
@@ -60,4 +61,6 @@ is the placed design area.
 
 Run close-1 is the closing build: the RTL of band-3 with the flow of
 hold-3 on the fixed outline, built by ``make final`` in a clean clone and
-signed off with ``--record`` (``close_1.rst``).
+signed off with ``--record`` (``close_1.rst``). Run release-1 rebuilt
+the same inputs from a clean clone for release 1.0 and ran ``make
+signoff``, ``make handoff`` and the release bars (``release_1.rst``).

@@ -39,8 +39,8 @@ to 1,519, and the surviving mutants each tested or argued
 Open, and listed in `signoff/pending`:
 
 - The stage slack band, which the sign-off command does not measure,
-  misses its 150 ps: 39.1 ps (`bl_s0`) to 283.0 ps (`er_s11`), 243.9 ps,
-  after three RTL attempts (`runs/band_1.rst` to `band_3.rst`). The low
+  misses its 150 ps: 39.1 ps (`bl_s0`) to 283.0 ps (`er_s11`), 243.9 ps in
+  `close-1` and 247.0 ps in `release-1`, after three RTL attempts (`runs/band_1.rst` to `band_3.rst`). The low
   end is the decay loop's word-0 basis step and the two squarers, the high
   end the copy and tag stages, whose worst path is the scan-mode reset
   tree.
@@ -49,26 +49,41 @@ Not signed off as exact figures: every path through the SRAMs rests on
 their typical-only timing view, and hold at the SRAM write data is
 +0.3 ps at FF on that view.
 
+## Release 1.0
+
+Release 1.0 is commit 321db03. Run `release-1` rebuilt it from a clean
+clone and ran the three release commands (`runs/release_1.rst`):
+
+| Command | Result |
+|---|---|
+| `make signoff` | SIGNOFF PASS, 28 checks, record compared; every own record passes but the band, so the target exits non-zero |
+| `HANDOFF_RUN=release-1 make handoff` | 21 views and the manifest (section Hand-off views) |
+| `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 28 checks |
+
+The block is signed off by the sign-off command. It does not meet the
+stage slack band of the specification, and its SRAM paths rest on a
+typical-only view (above).
+
 The table gives each target of the specification against the figure of
-run `close-1`, unless another source is named (see `runs/runs.rst`).
+run `release-1`, unless another source is named (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Four passes of a full window | at most 8,800 cycles | 8,484 | bench `test=workload` |
 | Correction latency | at most 18 cycles | 14 | bench `test=workload` |
-| Setup and hold, func and shift, SS/TT/FF | not negative | setup +17.2 ps (func SS), hold +0.3 ps (FF, SRAM write data) | `close-1` sign-off |
-| Static IR drop | at most 2% | 1.35% at 57.2 mW | `close-1` sign-off |
-| DRC beyond a stock block's rules | none | 0 (31,116 markers in stock rules) | `close-1` sign-off |
-| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `close-1` sign-off |
-| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 103,564 after synthesis (LANES = 4) | `close-1` |
-| Starting utilization | 56% on a 3:2 core | 56.5% on the fixed core of 203.31 x 135.54 um; 58.5% routed | `close-1` records |
-| Stage slack band | 150 ps | 39.1 ps (`bl_s0`) to 283.0 ps (`er_s11`), not met | `close-1` records |
-| Datapath register fanout | at most 24 loads | 18 | `close-1` records |
-| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `close-1` records |
-| Clock trees | csr_clk matched to clk | clk 320 ps mean at SS, 57 ps spread; csr_clk +27 ps | `close-1` records |
-| Hold buffers | at the cause | 1,519 (110.7 um2), 5,723 in `final-1` | `close-1` records |
-| Scan | 16 chains of about 500 flops | 15 of 559 or 560 on clk, 1 of 452 on csr_clk; 8,850 of 8,854 flops | `close-1` records |
-| No control output unknown after reset | four-state simulation | passes | `close-1` records |
+| Setup and hold, func and shift, SS/TT/FF | not negative | setup +19.6 ps (func SS), hold +0.3 ps (FF, SRAM write data) | `release-1` sign-off |
+| Static IR drop | at most 2% | 1.35% at 57.2 mW | `release-1` sign-off |
+| DRC beyond a stock block's rules | none | 0 (31,111 markers in stock rules) | `release-1` sign-off |
+| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `release-1` sign-off |
+| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 103,564 after synthesis (LANES = 4) | `release-1` |
+| Starting utilization | 56% on a 3:2 core | 56.5% on the fixed core of 203.31 x 135.54 um; 58.5% routed | `release-1` records |
+| Stage slack band | 150 ps | 39.2 ps (`bl_s0`) to 286.2 ps (`er_s11`), 247.0 ps, not met | `release-1` records |
+| Datapath register fanout | at most 24 loads | 18 | `release-1` records |
+| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `release-1` records |
+| Clock trees | csr_clk matched to clk | clk 320 ps mean at SS, 57 ps spread; csr_clk +27 ps | `release-1` records |
+| Hold buffers | at the cause | 1,519 (110.7 um2), 5,723 in `final-1` | `release-1` records |
+| Scan | 16 chains of about 500 flops | 15 of 559 or 560 on clk, 1 of 452 on csr_clk; 8,850 of 8,854 flops | `release-1` records |
+| No control output unknown after reset | four-state simulation | passes | `release-1` records |
 | Coverage | 90% of lines and branches | 99.9% lines, 98.8% branches | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control | sign-off, CI |
 
