@@ -110,8 +110,10 @@ early: $(RESULTS)/3_3_place_gp.odb
 
 ci-flow: checks early
 
-band: $(RESULTS)/3_place.odb
-	$(CHECK_ENV) PLACED_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/band_record.tcl
+# The band on any stage's database: make band BAND_STAGE=5_1_grt
+BAND_STAGE ?= 3_place
+band: $(RESULTS)/$(BAND_STAGE).odb
+	$(CHECK_ENV) RECORD_ODB=$(RESULTS)/$(BAND_STAGE).odb openroad -threads $(NUM_CORES) -no_init -exit scripts/band_record.tcl
 
 # ----------------------------------------------------------------------
 # Sign-off

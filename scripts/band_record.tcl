@@ -2,11 +2,12 @@
 # band_record.tcl : worst setup slack of each pipeline stage
 # ======================================================================
 
-# Reads a database (RECORD_ODB, else PLACED_ODB) at the slow corner with
-# the flow SDC, and groups the functional data pins of the registers by
-# the stage in their names (lane_s3_*, eq_s6_* and so on), or by the map
-# of register classes for the correction path and the fit lanes. Scan
-# pins are left out. Once the clock tree is built, clocks are propagated.
+# Reads a database (RECORD_ODB, else PLACED_ODB) at the slow corner in
+# mode func (BAND_SDC, by default constraints/func.sdc, with the scan
+# controls held at 0), and groups the functional data pins of the
+# registers by stage (scripts/band_stages.tcl). Scan pins are left out.
+# Once the clock tree is built, clocks are propagated.
+source [file join [file dirname [info script]] band_stages.tcl]
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -103,229 +104,73 @@ if {$tree_built} {
   load_parasitics
   set ::clock_tree_built 1
 }
-read_sdc $::env(TAC_SDC_FILE)
+set band_sdc constraints/func.sdc
+if {[info exists ::env(BAND_SDC)] && $::env(BAND_SDC) ne ""} {
+  set band_sdc $::env(BAND_SDC)
+}
+read_sdc $band_sdc
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 set source [load_parasitics]
-puts "[file tail $odb], $source, [expr {$tree_built ? "propagated" : "ideal"}] clocks"
+puts "[file tail $odb], $source, [expr {$tree_built ? "propagated" : "ideal"}] clocks, [file tail $band_sdc]"
 
 # ----------------------------------------------------------------------
-# Register classes
+# Registers by stage
 # ----------------------------------------------------------------------
 
-# Synthesis names a register after one alias of its output net, often a
-# wire of the block that reads it, so many registers of the correction
-# path and the fit lanes carry no stage. The map gives each such name
-# the stage of the register it stands for (the erasure square block reads
-# er_s8_error as q, for example). Counters and recurrences take the stage
-# of the cycle in which they are updated. A shadow is loaded at cfg_load
-# or pass_start, or follows such a register one cycle later, and holds
-# still during a pass, so it joins no stage. Decision copies read through
-# the residual window (class window) are placed by their bit position.
-set stage_map {
-  u_baseline  {^bl_loop_(basis|flip)_p[0-9]+$}                   bl_s0
-  u_baseline  {^bl_loop_(sum|carry|count|onset)$}                bl_s0
-  u_baseline  {^bl_odd$}                                         bl_s0
-  u_baseline  {^(decay|scale)_mul\.row\[[0-9]+\]\.(basis|flip)$} bl_s0
-  u_baseline  {^(decay|scale)_mul\.row\[[0-9]+\]\.sel$}          shadow
-  u_baseline  {^bl_(offset|decay_digit|scale_digit)$}            shadow
-  u_equalizer {^phase\[[0-9]+\]\.rest$}                          eq_s6
-  u_equalizer {^phase\[[0-9]+\]\.digit$}                         shadow
-  u_equalizer {^eq_(tap|digit_p[0-9]+|fix)$}                     shadow
-  u_erasure   {^square\[[0-9]+\]\.}                              er_s8
-  u_erasure   {^part\[[0-9]+\]\.}                                er_s9
-  u_erasure   {^out_(we|waddr|wdata)$}                           er_s13
-  u_erasure   {^er_(level|limit)$}                               shadow
-  u_residual  {^sample\[[0-9]+\]\.term\[[0-9]+\]\.(plus|minus)$} window
-  u_residual  {^reduce\[[0-9]+\]\.}                              rs_s11
-  u_residual  {^square\.}                                        rs_s12
-  u_residual  {^pt_(valid|first|last|value)$}                    rs_s12
-  u_residual  {^sum_(y|n)$}                                      rs_s13
-  u_residual  {^sum_yy_add\.[yz]$}                               rs_s13
-  u_residual  {^sum_yy$}                                         rs_s14
-  u_residual  {^sum_yy_add\.x$}                                  rs_s14
-  u_residual  {^(rs_tap|rs_tap_pos|rs_tap_neg)$}                 shadow
-  u_residual  {^tap\[[0-9]+\]\.value$}                           shadow
-  u_fit       {^lane_p0_zero$}                                   lane_s0
-  u_fit       {^lane_count$}                                     lane_s1
-  u_fit       {^basis(_ext)?$}                                   lane_s2
-  u_fit       {^lane_(se|see|sey)$}                              lane_s3
-  u_fit       {^lane_(cfg_[a-z]+|decay)$}                        shadow
-}
-
-# Returns the map class of a register without a stage in its name, or
-# "none", or "ambiguous" when two entries give different classes.
-proc map_class {unit local} {
-  set classes {}
-  foreach {map_unit pattern class} $::stage_map {
-    if {$map_unit eq $unit && [regexp $pattern $local]} {
-      lappend classes $class
-    }
-  }
-  set classes [lsort -unique $classes]
-  if {![llength $classes]} {
-    return none
-  }
-  if {[llength $classes] > 1} {
-    return ambiguous
-  }
-  # Term j of sample i reads bit i + j of the decision window, which
-  # holds rs_s11_tail at 0 and 1, rs_s10_dec at 2 to 5 and rs_s9_ahead
-  # at 6 and 7.
-  if {$classes eq "window"} {
-    regexp {^sample\[([0-9]+)\]\.term\[([0-9]+)\]} $local -> sample term
-    set position [expr {$sample + $term}]
-    return [expr {$position < 2 ? "rs_s11" : $position < 6 ? "rs_s10" : "rs_s9"}]
-  }
-  return $classes
-}
-
-# ----------------------------------------------------------------------
-# Arithmetic stages
-# ----------------------------------------------------------------------
-
-# The band covers every stage of the correction path and the fit lanes
-# except the raw delay line (rs_s5 to rs_s8) and rs_s10, which hold only
-# copies of the raw quad, the decisions and the tag. The arithmetic of
-# er_s8 (q = sat8(rne(y -+ 64 lambda, 6)), a 14-bit add), er_s13 (the
-# mark, a 21-bit compare of theta with the window sum), rs_s11 (u and the
-# earlier quad's sum), rs_s14 (S_yy) and lane_s3 (the lane sums) ends in
-# registers whose names carry no stage, and the map places it in these
-# stages.
 set band_limit 150.0
 if {[info exists ::env(BAND_LIMIT)]} {
   set band_limit $::env(BAND_LIMIT)
 }
-set arithmetic {
-  bl_s0   bl_s1   bl_s2   bl_s3   bl_s4
-  eq_s5   eq_s6   eq_s7   sl_s8
-  er_s8   er_s9   er_s10  er_s11  er_s12  er_s13
-  rs_s9   rs_s11  rs_s12  rs_s13  rs_s14
-  lane_s0 lane_s1 lane_s2 lane_s3
-}
 
-# ----------------------------------------------------------------------
-# Stage slack
-# ----------------------------------------------------------------------
-
-set stages     {}
+set stage_pins {}
 set shadows    {}
+set resets     {}
 set unassigned {}
 set others     {}
 set outside    0
+set from_map   {}
+set reset_pins {}  ;# registers, as path start points
 foreach register [all_registers -edge_triggered] {
   set instance [get_full_name $register]
-  set stage  ""
-  set mapped 0
-  set named  [regexp {(?:^|[.])([a-z]+_s[0-9]+)_} $instance -> stage]
-  if {![regexp {^(u_baseline|u_equalizer|u_slicer|u_residual|u_erasure|u_lane\[[0-9]+\]\.u_fit)\.(.+)$} $instance -> unit local]} {
-    incr outside
-    if {!$named} {
-      regexp {^[^.]+} $instance top
-      regsub -all {\[[0-9]+\]} $top {[*]} top
-      dict incr others $top
-      continue
-    }
-  } elseif {!$named} {
-    regsub {^u_lane\[[0-9]+\]\.} $unit {} unit
-    regsub {\$.*$} $local {} local
-    regsub {\[[0-9]+\]$} $local {} local
-    set stage  [map_class $unit $local]
-    set mapped 1
-    if {$stage in {none ambiguous}} {
-      regsub -all {\[[0-9]+\]} $instance {[*]} group
-      regsub {\[\*\]\$.*$|\$.*$} $group {} group
-      if {$stage eq "ambiguous"} {
-        append group " in two map classes"
-      }
-      dict lappend unassigned $group $instance
-      continue
-    }
+  if {[regexp $band_reset_source $instance]} {
+    lappend reset_pins $register
   }
-
+  lassign [band_stage_of $instance] stage unit local mapped
+  if {$stage eq "outside"} {
+    incr outside
+    regexp {^[^.]+} $instance top
+    regsub -all {\[[0-9]+\]} $top {[*]} top
+    dict incr others $top
+    continue
+  }
+  if {$unit eq ""} {
+    incr outside
+  }
+  if {$stage in {none ambiguous}} {
+    regsub -all {\[[0-9]+\]} $instance {[*]} group
+    regsub {\[\*\]\$.*$|\$.*$} $group {} group
+    if {$stage eq "ambiguous"} {
+      append group " in two map classes"
+    }
+    dict lappend unassigned $group $instance
+    continue
+  }
   foreach pin [get_pins -of_objects $register -filter "direction == input"] {
     if {[get_property $pin is_clock] || [get_property $pin lib_pin_name] in {SE SI}} {
       continue
     }
-    set name  [get_full_name $pin]
-    set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack eq "INF"} {
-      continue
-    }
     if {$stage eq "shadow"} {
-      if {![dict exists $shadows $unit.$local]} {
-        dict set shadows $unit.$local [list $slack 0 $name]
-      }
-      lassign [dict get $shadows $unit.$local] worst count worst_pin
-      if {$slack < $worst} {
-        set worst     $slack
-        set worst_pin $name
-      }
-      dict set shadows $unit.$local [list $worst [incr count] $worst_pin]
-      continue
+      dict lappend shadows $unit.$local $pin
+    } elseif {$stage eq "reset"} {
+      dict lappend resets $unit.$local $pin
+    } else {
+      dict lappend stage_pins $stage $pin
+      dict incr from_map $stage $mapped
     }
-    if {![dict exists $stages $stage]} {
-      dict set stages $stage [list $slack 0 0.0 0 0 $name]
-    }
-    lassign [dict get $stages $stage] worst failing total count from_map worst_pin
-    if {$slack < $worst} {
-      set worst     $slack
-      set worst_pin $name
-    }
-    if {$slack < 0} {
-      incr failing
-      set total [expr {$total + $slack}]
-    }
-    incr count
-    incr from_map $mapped
-    dict set stages $stage [list $worst $failing $total $count $from_map $worst_pin]
   }
 }
-
-proc by_stage {a b} {
-  regexp {^([a-z]+)_s([0-9]+)$} $a -> unit_a step_a
-  regexp {^([a-z]+)_s([0-9]+)$} $b -> unit_b step_b
-  set order [string compare $unit_a $unit_b]
-  return [expr {$order != 0 ? $order : $step_a - $step_b}]
-}
-
-puts [format "%-10s %9s %9s %9s %9s  %s" stage "WNS (ps)" endpoints failing "TNS (ps)" "worst endpoint"]
-foreach stage [lsort -command by_stage [dict keys $stages]] {
-  lassign [dict get $stages $stage] worst failing total count from_map worst_pin
-  puts [format "%-10s %9.1f %9d %9d %9.1f  %s" $stage $worst $count $failing $total $worst_pin]
-}
-if {![dict size $stages]} {
-  puts "No stage registers found"
-  exit 1
-}
-
-# The hand-off reads the stage table by column, so the endpoints placed
-# by the map are listed in a table of their own.
-puts ""
-puts [format "%-10s %9s %9s" "map stage" endpoints "from map"]
-foreach stage [lsort -command by_stage [dict keys $stages]] {
-  lassign [dict get $stages $stage] worst failing total count from_map worst_pin
-  if {$from_map || $stage in $arithmetic} {
-    puts [format "%-10s %9d %9d" $stage $count $from_map]
-  }
-}
-
-# Shadows are listed for the reader but judged by no stage.
-puts ""
-puts [format "%-28s %9s %9s  %s" shadow "WNS (ps)" endpoints "worst endpoint"]
-foreach group [lsort [dict keys $shadows]] {
-  lassign [dict get $shadows $group] worst count worst_pin
-  puts [format "%-28s %9.1f %9d  %s" $group $worst $count $worst_pin]
-}
-
-set other_count 0
-set other_units {}
-foreach top [lsort [dict keys $others]] {
-  incr other_count [dict get $others $top]
-  lappend other_units "$top [dict get $others $top]"
-}
-puts "$outside registers of other units stay out of the band, $other_count of them without a stage ([join $other_units {, }])"
 
 # A register of the band units that no rule places fails the record, so
 # that a renamed or new register cannot drop out of its stage unseen.
@@ -342,24 +187,159 @@ if {[dict size $unassigned]} {
   puts "BAND FAIL: $count registers of the correction path and fit lanes have no class, first [join $first {, }]"
   exit 1
 }
+if {![dict size $stage_pins]} {
+  puts "BAND FAIL: no stage registers found"
+  exit 1
+}
+if {![llength $reset_pins]} {
+  puts "BAND FAIL: no reset source register matches $band_reset_source"
+  exit 1
+}
+
+# ----------------------------------------------------------------------
+# Stage slack
+# ----------------------------------------------------------------------
+
+# Returns {worst failing total count worst_pin} over timed pins.
+proc worst_of {pins} {
+  set worst ""
+  set failing 0
+  set total 0.0
+  set count 0
+  set worst_pin ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e20} {
+      continue
+    }
+    incr count
+    if {$worst eq "" || $slack < $worst} {
+      set worst     $slack
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slack < 0} {
+      incr failing
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $failing $total $count $worst_pin]
+}
+
+# Returns the worst slack of paths from the reset sources to the pins,
+# or "-" when none exists.
+proc worst_reset {pins} {
+  set paths [find_timing_paths -from $::reset_pins -to $pins -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    return -
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  if {$slack eq "" || $slack eq "INF" || $slack > 1e20} {
+    return -
+  }
+  return $slack
+}
+
+proc by_stage {a b} {
+  regexp {^([a-z]+)_s([0-9]+)$} $a -> unit_a step_a
+  regexp {^([a-z]+)_s([0-9]+)$} $b -> unit_b step_b
+  set order [string compare $unit_a $unit_b]
+  return [expr {$order != 0 ? $order : $step_a - $step_b}]
+}
+set order [lsort -command by_stage [dict keys $stage_pins]]
+
+# All paths first, then the reset paths alone, then the data paths with
+# every path from a reset source cut.
+set all_paths {}
+set reset_worst {}
+foreach stage $order {
+  dict set all_paths $stage [worst_of [dict get $stage_pins $stage]]
+  dict set reset_worst $stage [worst_reset [dict get $stage_pins $stage]]
+}
+set shadow_worst {}
+foreach group [dict keys $shadows] {
+  dict set shadow_worst $group [worst_of [dict get $shadows $group]]
+}
+set reset_copy_worst {}
+foreach group [dict keys $resets] {
+  dict set reset_copy_worst $group [worst_of [dict get $resets $group]]
+}
+set_false_path -from $reset_pins
+set data_worst {}
+foreach stage $order {
+  dict set data_worst $stage [lindex [worst_of [dict get $stage_pins $stage]] 0]
+}
+
+proc ps {value} {
+  if {$value eq "" || $value eq "-"} {
+    return -
+  }
+  return [format %.1f $value]
+}
+
+puts [format "%-10s %9s %9s %9s %9s  %-5s %9s %9s  %s" stage "WNS (ps)" endpoints failing "TNS (ps)" class "data" "reset" "worst endpoint"]
+foreach stage $order {
+  lassign [dict get $all_paths $stage] worst failing total count worst_pin
+  set class [expr {$stage in $band_arithmetic ? "arith" : $stage in $band_copy ? "copy" : "-"}]
+  puts [format "%-10s %9s %9d %9d %9.1f  %-5s %9s %9s  %s" $stage [ps $worst] $count $failing $total $class \
+    [ps [dict get $data_worst $stage]] [ps [dict get $reset_worst $stage]] $worst_pin]
+}
+
+# Endpoints placed by the map are listed apart, so that the stage table
+# keeps its columns.
+puts ""
+puts [format "%-10s %9s %9s" "map stage" endpoints "from map"]
+foreach stage $order {
+  set count [lindex [dict get $all_paths $stage] 3]
+  set mapped [expr {[dict exists $from_map $stage] ? [dict get $from_map $stage] : 0}]
+  if {$mapped || $stage in $band_arithmetic} {
+    puts [format "%-10s %9d %9d" $stage $count $mapped]
+  }
+}
+
+# Shadows and reset copies are listed for the reader but judged by no
+# stage.
+puts ""
+puts [format "%-28s %9s %9s  %s" "shadow or reset copy" "WNS (ps)" endpoints "worst endpoint"]
+foreach table [list $shadow_worst $reset_copy_worst] {
+  foreach group [lsort [dict keys $table]] {
+    lassign [dict get $table $group] worst failing total count worst_pin
+    puts [format "%-28s %9s %9d  %s" $group [ps $worst] $count $worst_pin]
+  }
+}
+
+set other_count 0
+set other_units {}
+foreach top [lsort [dict keys $others]] {
+  incr other_count [dict get $others $top]
+  lappend other_units "$top [dict get $others $top]"
+}
+puts "$outside registers of other units stay out of the band, $other_count of them without a stage ([join $other_units {, }])"
 
 # ----------------------------------------------------------------------
 # Band
 # ----------------------------------------------------------------------
 
+# Every arithmetic stage must be timed. Its worst slack over all of its
+# registers, data, tag and valid alike, forms the band.
 set low  ""
 set high ""
-foreach stage $arithmetic {
-  if {![dict exists $stages $stage]} {
+foreach stage $band_arithmetic {
+  if {![dict exists $all_paths $stage] || [lindex [dict get $all_paths $stage] 0] eq ""} {
     puts "BAND FAIL: arithmetic stage $stage has no timed endpoint"
     exit 1
   }
-  set worst [lindex [dict get $stages $stage] 0]
+  set worst [lindex [dict get $all_paths $stage] 0]
   if {$low eq "" || $worst < [lindex $low 1]} {
     set low [list $stage $worst]
   }
   if {$high eq "" || $worst > [lindex $high 1]} {
     set high [list $stage $worst]
+  }
+}
+foreach stage $band_copy {
+  if {[dict exists $all_paths $stage] && $stage in $band_arithmetic} {
+    puts "BAND FAIL: stage $stage is in both classes"
+    exit 1
   }
 }
 set spread [expr {[lindex $high 1] - [lindex $low 1]}]

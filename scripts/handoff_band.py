@@ -4,6 +4,7 @@
 # ======================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -21,10 +22,11 @@ def main():
     parser.add_argument("out")
     args = parser.parse_args()
 
-    script = open(args.record).read()
-    match = re.search(r"set arithmetic \{([^}]*)\}", script)
+    stages = os.path.join(os.path.dirname(args.record), "band_stages.tcl")
+    script = open(stages).read()
+    match = re.search(r"set band_arithmetic \{([^}]*)\}", script)
     if not match:
-        fail(f"no arithmetic stage list in {args.record}")
+        fail(f"no arithmetic stage list in {stages}")
     arithmetic = set(match.group(1).split())
 
     lines = open(args.log).read().splitlines()
@@ -48,14 +50,19 @@ def main():
     text = [
         "Stage slack of hawkbit_tac at SS, worst setup slack of each pipeline stage",
         f"Timed on {source}",
-        "Stages marked A are arithmetic and form the band.",
+        "Stages marked A are arithmetic and form the band. Data and reset give",
+        "the worst data path and the worst path from a reset source apart.",
         "",
-        f"{'stage':<10} {'':1} {'WNS (ps)':>9} {'endpoints':>9} {'failing':>9} {'TNS (ps)':>9}  worst endpoint",
+        f"{'stage':<10} {'':1} {'WNS (ps)':>9} {'endpoints':>9} {'failing':>9} {'TNS (ps)':>9} "
+        f"{'data':>9} {'reset':>9}  worst endpoint",
     ]
     for stage, fields in rows:
+        if len(fields) < 8:
+            fail(f"stage row of {stage} has {len(fields)} fields, 8 expected")
         mark = "A" if stage in arithmetic else ""
-        wns, endpoints, failing, tns, worst = fields[0], fields[1], fields[2], fields[3], " ".join(fields[4:])
-        text.append(f"{stage:<10} {mark:1} {wns:>9} {endpoints:>9} {failing:>9} {tns:>9}  {worst}")
+        wns, endpoints, failing, tns, data, reset = fields[0], fields[1], fields[2], fields[3], fields[5], fields[6]
+        worst = " ".join(fields[7:])
+        text.append(f"{stage:<10} {mark:1} {wns:>9} {endpoints:>9} {failing:>9} {tns:>9} {data:>9} {reset:>9}  {worst}")
     missing = sorted(arithmetic - {stage for stage, _ in rows})
     if missing:
         text.append(f"arithmetic stages without a timed endpoint: {' '.join(missing)}")

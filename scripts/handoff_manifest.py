@@ -64,7 +64,7 @@ def expected_views(design):
         for corner in CORNERS:
             views.append((f"{design}.{mode}.{corner}.sdc", "constraints", corner, mode))
     views.append(("exceptions.txt", "timing exceptions and reasons", "", "func, shift"))
-    views.append(("band.txt", "stage slack record", "SS", "flow SDC"))
+    views.append(("band.txt", "stage slack record", "SS", "mode func"))
     return views
 
 

@@ -31,11 +31,18 @@ for file in "$final_odb" "$final_netlist" "$results/2_floorplan.odb"; do
   fi
 done
 
-# Timing records on the flow's extracted parasitics beside the database
+# Timing records on the flow's extracted parasitics beside the database.
+# The band is timed as sign-off times mode func, on the extraction of the
+# last sign-off run.
 export RECORD_ODB=$final_odb
 export FLOORPLAN_ODB=$results/2_floorplan.odb
 export PLACED_ODB=$results/3_place.odb
-record band        openroad -threads 2 -no_init -exit scripts/band_record.tcl
+signoff_spef=${SIGNOFF_DIR:-build/signoff/hawkbit_tac}/parasitics/SS.spef
+if [[ ! -s $signoff_spef ]]; then
+  echo "records: missing $signoff_spef, run the sign-off command first"
+  exit 1
+fi
+record band        env SPEF_SLOW="$signoff_spef" openroad -threads 2 -no_init -exit scripts/band_record.tcl
 record fanout      openroad -threads 2 -no_init -exit scripts/fanout_record.tcl
 record clock       openroad -threads 2 -no_init -exit scripts/clock_record.tcl
 record vt          openroad -threads 2 -no_init -exit scripts/vt_record.tcl
