@@ -71,7 +71,7 @@ test script.
      - high
      - Stage slacks spread 235 to 325 ps.
      - Arithmetic stages cut to 500 to 650 ps of logic, the spread closed by sizing and Vt.
-     - ``scripts/band_record.tcl``, which maps every register of the arithmetic units to its stage, on the extracted, propagated-clock timing of the routed run close-1 (its run record) after three RTL attempts; not met (39.1 to 283.0 ps) and listed as open.
+     - ``scripts/band_record.tcl``, which maps every register of the arithmetic units to its stage and times mode ``func`` on the extracted, propagated-clock timing of the routed design. Release-1: 39.2 to 286.4 ps (``runs/band_4.rst``); release-1.1 in ``runs/release_1_1.rst``.
    * - DR-10
      - high
      - The middle column cannot hold the logic at 56%, and the outline sat near 62%.
@@ -144,3 +144,47 @@ specification and has a test.
      - Capture used the post-trigger count of the previous window.
      - W and PT are loaded into capture when ARM is taken.
      - Bench ``test=workload`` (each window programs its own PT before ARM).
+
+Band closure
+============
+
+The band closure of release 1.1 was read against the requirements, the
+band records of final-1 and of the three RTL attempts, and the reset
+section of the specification. The reset length (6 of 8 cycles), the
+latency, the outline, the fanout limit and the SLVT share were recomputed
+and hold. Five more cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-16
+     - high
+     - ``sl_s8`` captures the rounded, saturated soft sample, so it is arithmetic, and on final-1 its worst path was the reset from ``scan_mode`` at 258.6 ps. Removing a reset path only raises a stage's worst slack, so reset copies alone cannot lower the top (``rs_s9`` 239.6 ps, ``bl_s3`` 211.4 ps).
+     - The band is recorded in mode ``func`` with data and reset paths apart, the floor target is set from that top, and each unit's tag and valid registers take a registered copy of the core reset.
+     - Band record of release-1 in mode ``func`` (``runs/band_4.rst``) and of release-1.1 (``runs/release_1_1.rst``).
+   * - DR-17
+     - medium
+     - Four clones of a squarer launch bit put four D pins, placed among the Booth encoders, on the last gate of the error logic, so the squarer stage loses what the Booth stage gains.
+     - Each clone duplicates the last gate of its D cone, and a stage and the stage that launches into it are judged together.
+     - Band record of ``er_s8`` with ``er_s9`` and of ``rs_s12`` with ``rs_s13`` in ``runs/release_1_1.rst``.
+   * - DR-18
+     - medium
+     - A core reset of 8 cycles while the lanes are gated off: a reset copy clocked behind the gate captures 1 and stays at 1, so the next window drops its first point at ``lane_s0``.
+     - Each reset copy is clocked by the unit's ungated clock.
+     - Bench ``test=reset`` runs, and the lane reset unit test in CI, which fails with the copy on the gated clock.
+   * - DR-19
+     - medium
+     - Release 1.0 was described as signed off while the band record failed.
+     - The README says that a release is signed off only when the sign-off command and every own record pass, and that release 1.0 is not.
+     - README, sections Status and Release 1.0.
+   * - DR-20
+     - low
+     - The starting figure of 247.0 ps had ``er_s11``, a copy stage, at its top, measured with ``scan_mode`` live.
+     - The band is measured in mode ``func`` under the stage classes of the specification (section 6).
+     - ``runs/band_4.rst``: 39.2 ps (``bl_s0``) to 286.4 ps (``er_s13``), 247.2 ps.

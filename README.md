@@ -60,9 +60,10 @@ clone and ran the three release commands (`runs/release_1.rst`):
 | `HANDOFF_RUN=release-1 make handoff` | 21 views and the manifest (section Hand-off views) |
 | `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 28 checks |
 
-The block is signed off by the sign-off command. It does not meet the
-stage slack band of the specification, and its SRAM paths rest on a
-typical-only view (above).
+Release 1.0 is not signed off. The sign-off command passes on it, but
+the block is signed off only when the command passes and every record of
+the project's own passes too, and the stage slack band record fails. Its
+SRAM paths also rest on a typical-only view (above).
 
 The table gives each target of the specification against the figure of
 run `release-1`, unless another source is named (see `runs/runs.rst`).
