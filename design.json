@@ -2,6 +2,7 @@
   "top": "hawkbit_tac",
   "files": [
     "rtl/tac_reset_sync.v",
+    "rtl/tac_reset_copy.v",
     "rtl/tac_clock_gate.v",
     "rtl/tac_sram_256x64.v",
     "rtl/tac_csr.v",
