@@ -429,6 +429,7 @@ tac_sequencer u_sequencer (
 tac_baseline u_baseline (
     .clk           (clk),
     .rst           (rst),
+    .scan_mode     (scan_mode),
     .pass_start    (pass_start),
     .pass_last     (pass_last),
     .fit_enable    (fit_enable),
@@ -452,6 +453,7 @@ tac_baseline u_baseline (
 tac_equalizer u_equalizer (
     .clk         (clk),
     .rst         (rst),
+    .scan_mode   (scan_mode),
     .cfg_load    (cfg_load),
     .cfg_eq_taps (cfg_eq_taps),
     .bl_s4_corr  (bl_s4_corr),
@@ -466,6 +468,7 @@ tac_equalizer u_equalizer (
 tac_slicer u_slicer (
     .clk         (clk),
     .rst         (rst),
+    .scan_mode   (scan_mode),
     .eq_s7_y     (eq_s7_y),
     .eq_s7_tag   (eq_s7_tag),
     .eq_s7_index (eq_s7_index),
@@ -478,6 +481,7 @@ tac_slicer u_slicer (
 tac_residual u_residual (
     .clk            (clk),
     .rst            (rst),
+    .scan_mode      (scan_mode),
     .cfg_load       (cfg_load),
     .cfg_pulse_taps (cfg_pulse_taps),
     .pass_start     (pass_start),
@@ -495,7 +499,9 @@ tac_residual u_residual (
 
 tac_erasure u_erasure (
     .clk             (gated_erasure),
+    .free_clk        (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .cfg_load        (cfg_load),
     .cfg_slice_level (cfg_slice_level),
     .cfg_erase_thr   (cfg_erase_thr),
@@ -526,7 +532,9 @@ generate
 
         tac_fit_lane u_fit (
             .clk         (gated_lane),
+            .free_clk    (clk),
             .rst         (rst),
+            .scan_mode   (scan_mode),
             .cfg_load    (cfg_load),
             .cfg_decay   (cfg_decay[18 * lane +: 18]),
             .onset_point (onset_point),

@@ -5,6 +5,7 @@
 module tac_baseline (
   input         clk,
   input         rst,
+  input         scan_mode,
   input         pass_start,
   input         pass_last,
   input         fit_enable,
@@ -38,6 +39,19 @@ module tac_baseline (
         tree_width = 2 * (tree_width / 3) + tree_width % 3;
     end
   endfunction
+
+  // ====================================================================
+  // Reset copy
+  // ====================================================================
+
+  wire unit_rst;
+
+  tac_reset_copy u_reset_copy (
+    .clk       (clk),
+    .rst_in    (rst),
+    .scan_mode (scan_mode),
+    .rst_out   (unit_rst)
+  );
 
   // ====================================================================
   // Estimate shadows
@@ -93,7 +107,7 @@ module tac_baseline (
   reg         bl_loop_onset;
 
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       bl_odd <= 1'b0;
     else if (pass_start)
       bl_odd <= 1'b1;
@@ -381,7 +395,7 @@ module tac_baseline (
   end
 
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       bl_s1_first <= 1'b0;
     else
       bl_s1_first <= bl_first_next;
@@ -391,7 +405,7 @@ module tac_baseline (
     for (i = 0; i < 3; i = i + 1) begin : first_copy
       (* keep = "true" *)
       always @(posedge clk) begin
-        if (rst)
+        if (unit_rst)
           bl_s1_first_p[i] <= 1'b0;
         else
           bl_s1_first_p[i] <= bl_first_next;
@@ -498,7 +512,7 @@ module tac_baseline (
   // one select copy per sample lane
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       bl_s3_pick_0 <= 1'b0;
     else
       bl_s3_pick_0 <= rw_valid;
@@ -506,7 +520,7 @@ module tac_baseline (
 
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       bl_s3_pick_1 <= 1'b0;
     else
       bl_s3_pick_1 <= rw_valid;
@@ -514,7 +528,7 @@ module tac_baseline (
 
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       bl_s3_pick_2 <= 1'b0;
     else
       bl_s3_pick_2 <= rw_valid;
@@ -522,7 +536,7 @@ module tac_baseline (
 
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       bl_s3_pick_3 <= 1'b0;
     else
       bl_s3_pick_3 <= rw_valid;
@@ -532,14 +546,14 @@ module tac_baseline (
   // drive only the adders.
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       bl_s3_pick_raw <= 1'b0;
     else
       bl_s3_pick_raw <= rw_valid;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst) begin
       bl_s3_later <= 1'b0;
       bl_s3_live  <= 1'b0;
       bl_s3_flags <= 4'd0;
@@ -613,7 +627,7 @@ module tac_baseline (
 
   // tag is {write, fit, last, first, later, live}
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       bl_s4_tag_q <= 6'd0;
     else
       bl_s4_tag_q <= {bl_quad_flags, bl_pick_later, bl_quad_live};

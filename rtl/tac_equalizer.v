@@ -5,6 +5,7 @@
 module tac_equalizer (
   input         clk,
   input         rst,
+  input         scan_mode,
   input         cfg_load,
   input  [39:0] cfg_eq_taps,
   input  [39:0] bl_s4_corr,
@@ -15,6 +16,19 @@ module tac_equalizer (
   output [5:0]  eq_s7_tag,
   output [9:0]  eq_s7_index
 );
+
+  // ====================================================================
+  // Reset copy
+  // ====================================================================
+
+  wire unit_rst;
+
+  tac_reset_copy u_reset_copy (
+    .clk       (clk),
+    .rst_in    (rst),
+    .scan_mode (scan_mode),
+    .rst_out   (unit_rst)
+  );
 
   // ====================================================================
   // Tap shadows
@@ -158,7 +172,7 @@ module tac_equalizer (
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst) begin
       eq_s5_tag   <= 6'd0;
       eq_s6_tag   <= 6'd0;
       eq_s7_tag_q <= 6'd0;

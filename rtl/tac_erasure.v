@@ -4,7 +4,9 @@
 
 module tac_erasure (
   input         clk,
+  input         free_clk,
   input         rst,
+  input         scan_mode,
   input         cfg_load,
   input  [7:0]  cfg_slice_level,
   input  [19:0] cfg_erase_thr,
@@ -30,6 +32,22 @@ module tac_erasure (
         tree_width = 2 * (tree_width / 3) + tree_width % 3;
     end
   endfunction
+
+  // ====================================================================
+  // Reset copy
+  // ====================================================================
+
+  // The copy runs on the free clock. On the gated clock it would keep
+  // the last reset value while the gate is closed, and the first gated
+  // edge of the next pass would reset the unit again.
+  wire unit_rst;
+
+  tac_reset_copy u_reset_copy (
+    .clk       (free_clk),
+    .rst_in    (rst),
+    .scan_mode (scan_mode),
+    .rst_out   (unit_rst)
+  );
 
   // ====================================================================
   // Shadows
@@ -111,7 +129,7 @@ module tac_erasure (
   end
 
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       er_s8_tag <= 6'd0;
     else
       er_s8_tag <= eq_s7_tag;
@@ -206,7 +224,7 @@ module tac_erasure (
   end
 
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       er_s9_tag <= 6'd0;
     else
       er_s9_tag <= er_s8_tag;
@@ -406,7 +424,7 @@ module tac_erasure (
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst) begin
       er_s10_tag <= 6'd0;
       er_s11_tag <= 6'd0;
       er_s12_tag <= 6'd0;
@@ -439,7 +457,7 @@ module tac_erasure (
 
   // tag is {write, fit, last, first, later, live}
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       er_s13_write <= 1'b0;
     else
       er_s13_write <= er_s12_tag[0] & er_s12_tag[1] & er_s12_tag[5];

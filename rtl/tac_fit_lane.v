@@ -4,7 +4,9 @@
 
 module tac_fit_lane (
     input  wire        clk,
+    input  wire        free_clk,
     input  wire        rst,
+    input  wire        scan_mode,
     input  wire        cfg_load,
     input  wire [17:0] cfg_decay,
     input  wire [9:0]  onset_point,
@@ -18,6 +20,22 @@ module tac_fit_lane (
     output wire [39:0] lane_see,
     output wire [39:0] lane_sey
 );
+
+  // ====================================================================
+  // Reset copy
+  // ====================================================================
+
+  // The copy runs on the free clock. On the gated clock it would keep
+  // the last reset value while the gate is closed, and the first gated
+  // edge of the next pass would reset the unit again.
+  wire unit_rst;
+
+  tac_reset_copy u_reset_copy (
+    .clk       (free_clk),
+    .rst_in    (rst),
+    .scan_mode (scan_mode),
+    .rst_out   (unit_rst)
+  );
 
   // ====================================================================
   // Carry-save tree helpers
@@ -133,7 +151,7 @@ module tac_fit_lane (
   reg        lane_p0_zero;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst) begin
       lane_s0_valid <= 1'b0;
       lane_s0_first <= 1'b0;
     end else begin
@@ -158,7 +176,7 @@ module tac_fit_lane (
   wire [10:0] next_index  = point_index + 11'd1;
 
   always @(posedge clk) begin
-    if (rst | pass_start)
+    if (unit_rst | pass_start)
       lane_count <= 11'd0;
     else if (lane_s0_valid)
       lane_count <= next_index;
@@ -258,7 +276,7 @@ module tac_fit_lane (
   (* keep = "true" *) reg [20:0] lane_s1_eedigit;
 
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       lane_s1_valid <= 1'b0;
     else
       lane_s1_valid <= lane_s0_valid;
@@ -373,7 +391,7 @@ module tac_fit_lane (
   reg [39:0] lane_s2_eerow2;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst) begin
       lane_s2_valid_se  <= 1'b0;
       lane_s2_valid_see <= 1'b0;
       lane_s2_valid_sey <= 1'b0;

@@ -5,6 +5,7 @@
 module tac_residual (
   input         clk,
   input         rst,
+  input         scan_mode,
   input         cfg_load,
   input  [39:0] cfg_pulse_taps,
   input         pass_start,
@@ -33,6 +34,19 @@ module tac_residual (
         tree_width = 2 * (tree_width / 3) + tree_width % 3;
     end
   endfunction
+
+  // ====================================================================
+  // Reset copy
+  // ====================================================================
+
+  wire unit_rst;
+
+  tac_reset_copy u_reset_copy (
+    .clk       (clk),
+    .rst_in    (rst),
+    .scan_mode (scan_mode),
+    .rst_out   (unit_rst)
+  );
 
   // ====================================================================
   // Pulse tap shadows
@@ -92,7 +106,7 @@ module tac_residual (
 
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       rs_s9_ahead <= 8'd0;
     else
       rs_s9_ahead <= sl_s8_dec;
@@ -100,7 +114,7 @@ module tac_residual (
 
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       rs_s9_dec <= 8'd0;
     else
       rs_s9_dec <= sl_s8_dec;
@@ -108,7 +122,7 @@ module tac_residual (
 
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       rs_s10_dec_a <= 8'd0;
     else
       rs_s10_dec_a <= rs_s9_dec;
@@ -116,14 +130,14 @@ module tac_residual (
 
   (* keep = "true" *)
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       rs_s10_dec_b <= 8'd0;
     else
       rs_s10_dec_b <= rs_s9_dec;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst) begin
       rs_s11_tail <= 4'd0;
       rs_s9_tag   <= 6'd0;
       rs_s10_tag  <= 6'd0;
@@ -322,7 +336,7 @@ module tac_residual (
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst) begin
       rs_s12_valid <= 1'b0;
       rs_s12_first <= 1'b0;
       rs_s12_last  <= 1'b0;
@@ -381,7 +395,7 @@ module tac_residual (
   end
 
   always @(posedge clk) begin
-    if (rst)
+    if (unit_rst)
       rs_s13_valid <= 1'b0;
     else
       rs_s13_valid <= rs_s12_valid;

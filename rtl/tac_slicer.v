@@ -5,6 +5,7 @@
 module tac_slicer (
   input         clk,
   input         rst,
+  input         scan_mode,
   input  [79:0] eq_s7_y,
   input  [5:0]  eq_s7_tag,
   input  [9:0]  eq_s7_index,
@@ -19,6 +20,19 @@ module tac_slicer (
   wire [7:0]  sl_dec_next;
   wire [23:0] sl_soft_next;
   wire        sl_live = eq_s7_tag[0];
+
+  // ====================================================================
+  // Reset copy
+  // ====================================================================
+
+  wire unit_rst;
+
+  tac_reset_copy u_reset_copy (
+    .clk       (clk),
+    .rst_in    (rst),
+    .scan_mode (scan_mode),
+    .rst_out   (unit_rst)
+  );
 
   // ====================================================================
   // Stage 8: a = y >= 0, s = sat6(rne(y, 8))
@@ -65,7 +79,7 @@ module tac_slicer (
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (unit_rst) begin
       sl_s8_dec_q <= 8'd0;
       sl_s8_tag_q <= 6'd0;
     end else begin

@@ -59,7 +59,7 @@ module path_chain_tb;
   always #0.4545 clk = ~clk;
 
   tac_baseline u_baseline (
-    .clk(clk), .rst(rst), .pass_start(pass_start), .pass_last(pass_last),
+    .clk(clk), .rst(rst), .scan_mode(1'b0), .pass_start(pass_start), .pass_last(pass_last),
     .fit_enable(fit_enable), .onset_point(onset_point), .est_offset(est_offset),
     .est_amplitude(est_amplitude), .est_decay(est_decay), .rw_valid(rw_valid),
     .rw_data(rw_data), .rw_index(rw_index), .rw_first(rw_first), .rw_last(rw_last),
@@ -67,25 +67,26 @@ module path_chain_tb;
     .bl_s4_raw(bl_s4_raw), .bl_s4_tag(bl_s4_tag), .bl_s4_index(bl_s4_index));
 
   tac_equalizer u_equalizer (
-    .clk(clk), .rst(rst), .cfg_load(cfg_load), .cfg_eq_taps(cfg_eq_taps),
+    .clk(clk), .rst(rst), .scan_mode(1'b0), .cfg_load(cfg_load), .cfg_eq_taps(cfg_eq_taps),
     .bl_s4_corr(bl_s4_corr), .bl_s4_ahead(bl_s4_ahead), .bl_s4_tag(bl_s4_tag),
     .bl_s4_index(bl_s4_index), .eq_s7_y(eq_s7_y), .eq_s7_tag(eq_s7_tag),
     .eq_s7_index(eq_s7_index));
 
   tac_slicer u_slicer (
-    .clk(clk), .rst(rst), .eq_s7_y(eq_s7_y), .eq_s7_tag(eq_s7_tag),
+    .clk(clk), .rst(rst), .scan_mode(1'b0), .eq_s7_y(eq_s7_y), .eq_s7_tag(eq_s7_tag),
     .eq_s7_index(eq_s7_index), .sl_s8_dec(sl_s8_dec), .sl_s8_soft(sl_s8_soft),
     .sl_s8_tag(sl_s8_tag), .sl_s8_index(sl_s8_index));
 
   tac_residual u_residual (
-    .clk(clk), .rst(rst), .cfg_load(cfg_load), .cfg_pulse_taps(cfg_pulse_taps),
+    .clk(clk), .rst(rst), .scan_mode(1'b0), .cfg_load(cfg_load), .cfg_pulse_taps(cfg_pulse_taps),
     .pass_start(pass_start), .bl_s4_raw(bl_s4_raw), .sl_s8_dec(sl_s8_dec),
     .sl_s8_tag(sl_s8_tag), .pt_valid(pt_valid), .pt_value(pt_value),
     .pt_first(pt_first), .pt_last(pt_last), .sum_n(sum_n), .sum_y(sum_y),
     .sum_yy(sum_yy));
 
   tac_erasure u_erasure (
-    .clk(clk), .rst(rst), .cfg_load(cfg_load), .cfg_slice_level(cfg_slice_level),
+    .clk(clk), .free_clk(clk), .rst(rst), .scan_mode(1'b0), .cfg_load(cfg_load),
+    .cfg_slice_level(cfg_slice_level),
     .cfg_erase_thr(cfg_erase_thr), .eq_s7_y(eq_s7_y), .eq_s7_tag(eq_s7_tag),
     .eq_s7_index(eq_s7_index), .sl_s8_soft(sl_s8_soft), .out_we(out_we),
     .out_waddr(out_waddr), .out_wdata(out_wdata));

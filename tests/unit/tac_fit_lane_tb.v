@@ -22,7 +22,9 @@ module tac_fit_lane_tb;
 
   tac_fit_lane dut (
     .clk         (clk),
+    .free_clk    (clk),
     .rst         (rst),
+    .scan_mode   (1'b0),
     .cfg_load    (cfg_load),
     .cfg_decay   (cfg_decay),
     .onset_point (onset_point),
