@@ -136,14 +136,17 @@ clean:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-model
-ci: ci-function ci-model ci-flow
+.PHONY: ci ci-function ci-model ci-unit
+ci: ci-function ci-model ci-unit ci-flow
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci-function
 
 ci-model:
 	TAC_MODEL_SCRATCH=$(abspath $(BUILD))/model $(PYTHON) model/test_model.py
+
+ci-unit:
+	tests/unit/reset_run.sh $(BUILD)/unit
 
 # ----------------------------------------------------------------------
 # Hand-off
