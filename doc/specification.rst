@@ -73,16 +73,55 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each passes a
 two-stage synchronizer (``tac_reset_sync``) clocked by its own domain.
-Every other flip-flop uses the synchronized reset synchronously. Datapath
-registers carry no reset, and their valid bits do. Each clock gate's enable
-is ORed with its domain's synchronized reset, so that registers behind a
-closed gate still see the reset. In ``scan_mode`` the synchronized resets
-are replaced by the raw pins, so that the tester controls them. SRAM
-contents survive every reset.
+Every other flip-flop uses a synchronized reset synchronously. Datapath
+registers carry no reset, and their tag and valid bits do. SRAM contents
+survive every reset.
 
-The minimum reset lengths are set by the synchronizer (2 cycles), the clock
-gate's latch (1 cycle), and the crossing of the reset state to the other
-domain (2 ``clk`` cycles).
+The register file, capture, both buffers, the sequencer and the solver
+take the synchronized reset directly, so the reset timing at every port is
+set by the synchronizer alone. Each datapath unit instead takes it through
+its own registered copy (``tac_reset_copy``, instance ``u_reset_copy``),
+which is placed with the unit. No reset path then crosses the block in one
+cycle, and these units enter and leave reset one ``clk`` cycle after the
+others.
+
+.. table::
+
+   ================= =============== ===============================
+   Unit              Copy clocked by Unit clocked by
+   ================= =============== ===============================
+   ``tac_baseline``  ``clk``         ``clk``
+   ``tac_equalizer`` ``clk``         ``clk``
+   ``tac_slicer``    ``clk``         ``clk``
+   ``tac_residual``  ``clk``         ``clk``
+   ``tac_erasure``   ``clk``         ``clk`` through the erasure gate
+   ``tac_fit_lane``  ``clk``         ``clk`` through the lane's gate
+   ================= =============== ===============================
+
+Each clock gate's enable is ORed with the core reset, so that registers
+behind a closed gate still see the reset. The copies of the erasure unit
+and the fit lanes must be clocked by the ungated ``clk`` (their
+``free_clk`` input). A copy on the gated clock would still hold 1 when the
+gate closes at the end of a reset, and the first gated edge of the next
+pass would reset the unit again and drop its first point.
+
+In ``scan_mode`` the synchronizers and the copies are bypassed, and the
+raw pins reset every register so that the tester controls them.
+
+The minimum length of ``rst_n`` covers the delays in the following table,
+6 of its 8 cycles. ``csr_rst_n`` reaches no copy.
+
+.. table::
+
+   ========================================== ==============
+   Delay                                      ``clk`` cycles
+   ========================================== ==============
+   Synchronizer                               2
+   Reset copy                                 1
+   Clock gate latch                           1
+   Crossing of the reset state to ``csr_clk`` 2
+   Total                                      6
+   ========================================== ==============
 
 .. table::
 
@@ -434,6 +473,7 @@ section 6.
    ``tac_sram_256x64``    SRAM wrapper
    ``tac_clock_gate``     ICG wrapper, test enable on ``scan_en``
    ``tac_reset_sync``     two-stage reset synchronizer
+   ``tac_reset_copy``     registered core reset, one per datapath unit
    ====================== ======================================================
 
 .. include:: units/interfaces.rst
@@ -443,9 +483,10 @@ Implementation
 
 The RTL was frozen at commit 9e7bcff. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, given in its
-commit. The one such change since, commit c917bef, moved logic between
-pipeline stages of the baseline, erasure, residual and lane units for the
-stage slack band and leaves every port cycle-exact.
+commit. Commit c917bef moved logic between pipeline stages of the
+baseline, erasure, residual and lane units for the stage slack band. A
+later change gave each datapath unit its own copy of the core reset
+(section 2.2). Both leave every port cycle-exact.
 
 .. include:: units/stages.rst
 

@@ -188,6 +188,11 @@ whose ``fakeram_256x64`` is ``u_macro``.
    ``u_out_bank[i].u_ram``       ``tac_sram_256x64``    ``clk``
    ============================= ====================== ==========================================
 
+The baseline, equalizer, slicer, residual, erasure and fit lane units each
+hold a ``tac_reset_copy`` named ``u_reset_copy`` (register ``copy``), which
+is clocked by the ungated ``clk`` in every unit. The erasure unit and the
+lanes receive it on their ``free_clk`` input.
+
 Each clock gate's enable is ORed with the core reset and with
 ``cfg_load``, so that registers behind a closed gate still see the reset
 and their shadow registers load while the rest of the unit is idle.
