@@ -90,16 +90,28 @@ module lane_reset_tb;
   reg  [39:0] want_sey;
   reg  [14:0] value;
 
-  // minimum core reset, with the gate closed
+  // Minimum core reset, entered with the gate closed. Points are offered
+  // until the synchronized reset falls, and the lane must drop every one
+  // of them, because pass_start does not clear its valid bits. Returns on
+  // the falling edge after the second rising edge that follows rst_n.
   task core_reset;
     input integer fall;
     begin
       @(negedge clk);
       #(fall * 0.001);
       rst_n = 1'b0;
-      repeat (8) @(negedge clk);
+      repeat (8) begin
+        @(negedge clk);
+        pt_valid <= 1'b1;
+        pt_first <= $random;
+        pt_value <= $random;
+      end
       #(fall * 0.001);
       rst_n = 1'b1;
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      pt_valid <= 1'b0;
+      pt_first <= 1'b0;
     end
   endtask
 
@@ -126,8 +138,7 @@ module lane_reset_tb;
                        start, delay, phase, count, want_se, want_see, want_sey);
       if (fields == 10) begin
         core_reset(phase);
-        repeat (delay - 1) @(posedge clk);
-        @(negedge clk);
+        repeat (delay - 3) @(negedge clk);
 
         // shadow load
         if (load) begin
