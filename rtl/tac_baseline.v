@@ -217,8 +217,35 @@ module tac_baseline (
   endgenerate
 
   // First step at pass start, straight from the estimate input: e[1]
-  // is rne(d, 1) when the onset is point 0.
-  wire [17:0] bl_basis_first = (onset_point == 10'd0) ? ({1'b0, est_decay[17:1]} + {17'd0, est_decay[0] & est_decay[1]})
+  // is rne(d, 1) when the onset is point 0. The rounding increment is
+  // a prefix tree with kept levels; synthesis builds a ripple of OR
+  // gates from the plain add.
+  wire [17:0] bl_first_round;
+
+  generate
+    begin : first_round
+      wire [17:0] start = {est_decay[17:1], est_decay[0] & est_decay[1]};
+      (* keep = "true" *) wire [18*5-1:0] pro;
+      for (l = 0; l < 5; l = l + 1) begin : prefix
+        wire [17:0] last;
+        if (l == 0) begin : head
+          assign last = start;
+        end else begin : tail
+          assign last = pro[18 * (l - 1) +: 18];
+        end
+        for (b = 0; b < 18; b = b + 1) begin : col
+          if (b >= (1 << l)) begin : merge
+            assign pro[18 * l + b] = last[b] & last[b - (1 << l)];
+          end else begin : hold
+            assign pro[18 * l + b] = last[b];
+          end
+        end
+      end
+      assign bl_first_round = {1'b0, est_decay[17:1]} ^ pro[18 * 4 +: 18];
+    end
+  endgenerate
+
+  wire [17:0] bl_basis_first = (onset_point == 10'd0) ? bl_first_round
                              : (onset_point == 10'd1) ? 18'h20000
                              : 18'd0;
   wire [17:0] bl_basis_next  = pass_start    ? bl_basis_first
