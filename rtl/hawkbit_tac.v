@@ -132,6 +132,7 @@ wire [31:0]         bl_s4_raw;
 wire [5:0]          bl_s4_tag;
 wire [9:0]          bl_s4_index;
 wire [79:0]         eq_s7_y;
+wire [79:0]         eq_s7_erase;
 wire [5:0]          eq_s7_tag;
 wire [9:0]          eq_s7_index;
 wire [7:0]          sl_s8_dec;
@@ -459,6 +460,7 @@ tac_equalizer u_equalizer (
     .bl_s4_tag   (bl_s4_tag),
     .bl_s4_index (bl_s4_index),
     .eq_s7_y     (eq_s7_y),
+    .eq_s7_erase (eq_s7_erase),
     .eq_s7_tag   (eq_s7_tag),
     .eq_s7_index (eq_s7_index)
 );
@@ -499,7 +501,7 @@ tac_erasure u_erasure (
     .cfg_load        (cfg_load),
     .cfg_slice_level (cfg_slice_level),
     .cfg_erase_thr   (cfg_erase_thr),
-    .eq_s7_y         (eq_s7_y),
+    .eq_s7_y         (eq_s7_erase),
     .eq_s7_tag       (eq_s7_tag),
     .eq_s7_index     (eq_s7_index),
     .sl_s8_soft      (sl_s8_soft),

@@ -12,6 +12,7 @@ module tac_equalizer (
   input  [5:0]  bl_s4_tag,
   input  [9:0]  bl_s4_index,
   output [79:0] eq_s7_y,
+  output [79:0] eq_s7_erase,
   output [5:0]  eq_s7_tag,
   output [9:0]  eq_s7_index
 );
@@ -191,8 +192,12 @@ module tac_equalizer (
   localparam LEFT  = 5;
   localparam LEVEL = 5;
 
+  // The erasure unit reads its own copy of y, so that the slicer and
+  // the erasure loads hang on separate registers. Both copies are kept,
+  // since synthesis merges equal registers otherwise.
   reg [WIDE*LEFT*4-1:0] eq_s6_part;
-  reg [79:0]            eq_s7_y_q;
+  (* keep = "true" *) reg [79:0] eq_s7_y_q;
+  (* keep = "true" *) reg [79:0] eq_s7_erase_q;
 
   generate
     for (m = 0; m < 4; m = m + 1) begin : phase
@@ -316,13 +321,20 @@ module tac_equalizer (
       end
       wire [WIDE-1:0] total = pro[WIDE-1:0] ^ {gen[WIDE * LEVEL +: WIDE - 1], 1'b0};
 
+      (* keep = "true" *)
       always @(posedge clk) begin
         eq_s7_y_q[20 * m +: 20] <= total;
+      end
+
+      (* keep = "true" *)
+      always @(posedge clk) begin
+        eq_s7_erase_q[20 * m +: 20] <= total;
       end
     end
   endgenerate
 
   assign eq_s7_y     = eq_s7_y_q;
+  assign eq_s7_erase = eq_s7_erase_q;
   assign eq_s7_tag   = eq_s7_tag_q;
   assign eq_s7_index = eq_s7_index_q;
 

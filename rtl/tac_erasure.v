@@ -53,8 +53,10 @@ module tac_erasure (
 
   // The low six bits of err are those of y, so only y[19:6] -+ lambda
   // is added; the rounding increment enters as a third operand.
-  (* keep = "true" *) reg [31:0] er_s8_error;
-  (* keep = "true" *) reg [31:0] er_s8_code;
+  (* keep = "true" *) reg [31:0] er_s8_error_p0;
+  (* keep = "true" *) reg [31:0] er_s8_error_p1;
+  (* keep = "true" *) reg [15:0] er_s8_code_p0;
+  (* keep = "true" *) reg [19:0] er_s8_code_p1;
   reg  [5:0]  er_s8_tag;
   reg  [9:0]  er_s8_index;
 
@@ -91,17 +93,29 @@ module tac_erasure (
       wire        high  = ~total[13] & (|total[12:7]);
       wire        low   = total[13] & ~(&total[12:7]);
       wire [7:0]  clamp = high ? 8'h7F : low ? 8'h80 : total[7:0];
+
+      // Rows 0 and 1 of the square and rows 2 and 3 read their own copy
+      // of q, and the Booth encoders of each row pair read a copy of the
+      // bits they decode. Every copy is kept, since synthesis merges equal
+      // registers otherwise.
       (* keep = "true" *)
       always @(posedge clk) begin
-        er_s8_error[8 * i +: 8] <= clamp;
+        er_s8_error_p0[8 * i +: 8] <= clamp;
       end
 
-      // The Booth encoders of stage 9 read their own copy of q, so that
-      // the selects start ahead of the buffer tree of the row loads. Both
-      // copies are kept, since synthesis merges equal registers otherwise.
       (* keep = "true" *)
       always @(posedge clk) begin
-        er_s8_code[8 * i +: 8] <= clamp;
+        er_s8_error_p1[8 * i +: 8] <= clamp;
+      end
+
+      (* keep = "true" *)
+      always @(posedge clk) begin
+        er_s8_code_p0[4 * i +: 4] <= clamp[3:0];
+      end
+
+      (* keep = "true" *)
+      always @(posedge clk) begin
+        er_s8_code_p1[5 * i +: 5] <= clamp[7:3];
       end
     end
   endgenerate
@@ -127,15 +141,16 @@ module tac_erasure (
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : square
-      wire [7:0]  q      = er_s8_error[8 * i +: 8];
-      wire [8:0]  ext    = {er_s8_code[8 * i +: 8], 1'b0};
-      wire [9:0]  single = {{2{q[7]}}, q};
-      wire [9:0]  double = {q[7], q, 1'b0};
       wire [16*5-1:0] ops;
       wire [15:0] fix;
       // The encoder outputs are kept, so that the copy of q drives only
       // the encoders and the selects are not rebuilt inside every row bit.
       for (j = 0; j < 4; j = j + 1) begin : row
+        wire [7:0] q      = (j < 2) ? er_s8_error_p0[8 * i +: 8] : er_s8_error_p1[8 * i +: 8];
+        wire [9:0] single = {{2{q[7]}}, q};
+        wire [9:0] double = {q[7], q, 1'b0};
+        wire [8:0] ext    = (j < 2) ? {4'd0, er_s8_code_p0[4 * i +: 4], 1'b0}
+                                    : {er_s8_code_p1[5 * i +: 5], 4'd0};
         wire hi  = ext[2 * j + 2];
         wire mid = ext[2 * j + 1];
         wire lo  = ext[2 * j];
