@@ -285,9 +285,12 @@ module tac_residual (
   reg           rs_s12_first;
   reg           rs_s12_last;
   (* keep = "true" *) reg [PW-1:0] rs_s12_point;
-  (* keep = "true" *) reg [PW-1:0] rs_s12_point_sq;
-  (* keep = "true" *) reg [PW-1:0] rs_s12_point_flip;
-  (* keep = "true" *) reg [PW-1:0] rs_s12_point_code;
+  (* keep = "true" *) reg [PW-1:0] rs_s12_point_sq_p0;
+  (* keep = "true" *) reg [PW-1:0] rs_s12_point_sq_p1;
+  (* keep = "true" *) reg [PW-1:0] rs_s12_point_flip_p0;
+  (* keep = "true" *) reg [PW-1:0] rs_s12_point_flip_p1;
+  (* keep = "true" *) reg [7:0]    rs_s12_point_code_p0;
+  (* keep = "true" *) reg [7:0]    rs_s12_point_code_p1;
 
   always @(posedge clk) begin
     rs_s11_half <= rs_quad_sum;
@@ -299,26 +302,46 @@ module tac_residual (
       rs_s12_point <= rs_word_sum;
   end
 
+  // Rows 0 to 3 of v squared and rows 4 to 7 read their own copies,
+  // true and inverted, and the Booth encoders of each half read a copy
+  // of the bits they decode, so that a select does not wait behind the
+  // buffer tree of the row loads. Every copy is kept, since synthesis
+  // merges equal registers otherwise and hangs the lane and S_y loads of
+  // rs_s12_point on one of them.
   (* keep = "true" *)
   always @(posedge clk) begin
     if (rs_point_take)
-      rs_s12_point_sq <= rs_word_sum;
+      rs_s12_point_sq_p0 <= rs_word_sum;
   end
 
   (* keep = "true" *)
   always @(posedge clk) begin
     if (rs_point_take)
-      rs_s12_point_flip <= ~rs_word_sum;
+      rs_s12_point_sq_p1 <= rs_word_sum;
   end
 
-  // The Booth encoders read their own copy, so that a select does not
-  // wait behind the buffer tree of the sixteen partial-product loads.
-  // Every copy is kept, since synthesis merges equal registers otherwise
-  // and hangs the lane and S_y loads of rs_s12_point on one of them.
   (* keep = "true" *)
   always @(posedge clk) begin
     if (rs_point_take)
-      rs_s12_point_code <= rs_word_sum;
+      rs_s12_point_flip_p0 <= ~rs_word_sum;
+  end
+
+  (* keep = "true" *)
+  always @(posedge clk) begin
+    if (rs_point_take)
+      rs_s12_point_flip_p1 <= ~rs_word_sum;
+  end
+
+  (* keep = "true" *)
+  always @(posedge clk) begin
+    if (rs_point_take)
+      rs_s12_point_code_p0 <= rs_word_sum[7:0];
+  end
+
+  (* keep = "true" *)
+  always @(posedge clk) begin
+    if (rs_point_take)
+      rs_s12_point_code_p1 <= rs_word_sum[14:7];
   end
 
   always @(posedge clk) begin
@@ -394,16 +417,19 @@ module tac_residual (
 
   generate
     begin : square
-      wire [15:0] ext = {rs_s12_point_code, 1'b0};
-      wire [16:0] single = {{2{rs_s12_point_sq[PW-1]}}, rs_s12_point_sq};
-      wire [16:0] double = {rs_s12_point_sq[PW-1], rs_s12_point_sq, 1'b0};
-      wire [16:0] single_flip = {{2{rs_s12_point_flip[PW-1]}}, rs_s12_point_flip};
-      wire [16:0] double_flip = {rs_s12_point_flip[PW-1], rs_s12_point_flip, 1'b1};
       wire [QW*QOPS-1:0] ops;
       wire [QW-1:0] fix;
       // kept encoder outputs, as in the erasure squares
       for (i = 0; i < 8; i = i + 1) begin : row
-        wire hi  = (i == 7) ? rs_s12_point_code[PW-1] : ext[2 * i + 2];
+        wire [PW-1:0] point = (i < 4) ? rs_s12_point_sq_p0 : rs_s12_point_sq_p1;
+        wire [PW-1:0] flip  = (i < 4) ? rs_s12_point_flip_p0 : rs_s12_point_flip_p1;
+        wire [16:0] single = {{2{point[PW-1]}}, point};
+        wire [16:0] double = {point[PW-1], point, 1'b0};
+        wire [16:0] single_flip = {{2{flip[PW-1]}}, flip};
+        wire [16:0] double_flip = {flip[PW-1], flip, 1'b1};
+        wire [16:0] ext = (i < 4) ? {8'd0, rs_s12_point_code_p0, 1'b0}
+                                  : {rs_s12_point_code_p1[7], rs_s12_point_code_p1, 8'd0};
+        wire hi  = ext[2 * i + 2];
         wire mid = ext[2 * i + 1];
         wire lo  = ext[2 * i];
         (* keep = "true" *) wire minus;
