@@ -620,15 +620,21 @@ module tac_baseline (
   endgenerate
 
   // The look-ahead copy of the first two samples feeds the equalizer's
-  // later phases and keeps the quad register under 24 loads.
-  reg  [39:0] bl_s4_corr_q;
+  // later phases and keeps the quad register under 24 loads. The quad
+  // register is kept as well, since synthesis otherwise folds its first
+  // two samples into the copy and the copy drives both load sets.
+  (* keep = "true" *) reg [39:0] bl_s4_corr_q;
   (* keep = "true" *) reg [19:0] bl_s4_ahead_q;
   reg  [31:0] bl_s4_raw_q;
   reg  [5:0]  bl_s4_tag_q;
   reg  [9:0]  bl_s4_index_q;
 
+  (* keep = "true" *)
   always @(posedge clk) begin
-    bl_s4_corr_q  <= bl_quad_corr;
+    bl_s4_corr_q <= bl_quad_corr;
+  end
+
+  always @(posedge clk) begin
     bl_s4_raw_q   <= bl_quad_live ? bl_quad_raw : 32'd0;
     bl_s4_index_q <= bl_quad_index;
   end
