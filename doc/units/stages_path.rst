@@ -82,6 +82,7 @@ from the raw buffer, fit the level of ``fit_enable`` and write the level of
    ``bl_s4_tag``     6      baseline     tag of the quad
    ``bl_s4_index``   10     baseline     window word index
    ``eq_s7_y``       80     equalizer    y of the quad, 20 bits a sample
+   ``eq_s7_erase``   80     equalizer    copy of y for the erasure unit
    ``eq_s7_tag``     6      equalizer    tag
    ``eq_s7_index``   10     equalizer    word index
    ``sl_s8_dec``     8      slicer       {minus, plus} a sample, both low outside
@@ -103,16 +104,20 @@ Baseline
 The basis loop steps once per word, and its registers hold e[w] in cycles
 2 w - 1 and 2 w. Word 0 and the first step are formed from the estimate
 inputs in the ``pass_start`` cycle, because the shadow copies are loaded
-at the end of it. The scale of word 0 is held in ``bl_s1_start`` and
-picked in stage 2 while ``bl_s1_first`` is set, so that ``pass_start``
-drives no data input of ``bl_s1_scale``.
+at the end of it. The rounding increment of the first step is a prefix
+tree with kept levels, since the plain add maps to a ripple of OR gates
+behind the estimate register. The scale of word 0 is held in
+``bl_s1_start`` and picked in stage 2 while ``bl_s1_first`` is set, so
+that ``pass_start`` drives no data input of ``bl_s1_scale``.
 
 Stage 4 adds only the low byte of b to the sample. With the carry c out
 of that byte and the sample's sign bit r7, the high part of x - b is
 u = b[13:8] + k with k = c - r7 in {-1, 0, +1}, and the result saturates
 high for u >= 2 and low for u <= -3. Stage 2 forms the two clamp flags
 and bits 9:8 of u for all three values of k, so stage 4 only picks one
-set by k.
+set by k. The quad register ``bl_s4_corr_q`` is kept beside its
+look-ahead copy ``bl_s4_ahead_q``, because synthesis otherwise merges the
+two and the copy then drives the quad copies of the equalizer as well.
 
 .. table::
 
@@ -131,7 +136,7 @@ set by k.
           ``bl_s2_top``                             k = -1, 0, +1
    3      ``bl_s3_raw``, ``bl_s3_pick_*``           later quad and select copies, one per   -
                                                     adder and one for the raw quad
-   4      ``bl_s4_corr_q``, ``bl_s4_ahead_q``       quad select, 8-bit add, pick by k,      620
+   4      ``bl_s4_corr_q``, ``bl_s4_ahead_q``       quad select, 8-bit add, pick by k,      619
                                                     clamp, zero fill
    ====== ========================================= ======================================= ======
 
@@ -139,7 +144,9 @@ Equalizer
 ^^^^^^^^^
 
 Each of the four phases has its own copy of the tap digits and of the
-quad, true and inverted, so that a sample bit drives eight selects.
+quad, true and inverted, so that a sample bit drives eight selects. The
+result y is held twice: ``eq_s7_y_q`` feeds the slicer and ``eq_s7_erase_q``
+the erasure unit.
 
 .. table::
 
@@ -147,8 +154,8 @@ quad, true and inverted, so that a sample bit drives eight selects.
    Cycle  Registers                            Function                              ps
    ====== ==================================== ===================================== ======
    5      ``eq_s5_corr_p*``, ``eq_s5_flip_p*`` quad copies                           181
-   6      ``eq_s6_part``, ``eq_s6_tail``       20 Booth rows and correction, 21 to 5 765
-   7      ``eq_s7_y_q``                        5 to 2, 20-bit add                    673
+   6      ``eq_s6_part``, ``eq_s6_tail``       20 Booth rows and correction, 21 to 5 705
+   7      ``eq_s7_y_q``, ``eq_s7_erase_q``     5 to 2, 20-bit add, two copies        665
    ====== ==================================== ===================================== ======
 
 Slicer
@@ -168,19 +175,22 @@ Erasure
 
 The window sum of sample 4 k + j is the tail j to 3 of quad k - 2, quads
 k - 1 to k + 1 and the head 0 to j - 1 of quad k + 2. Stage 12 adds all
-but the head, and stage 13 adds the head and compares in one step. The
-squares of stage 9 take their Booth encoders from ``er_s8_code``, a kept
-copy of q, and their rows from ``er_s8_error``, with the encoder outputs
-kept as for the point square of the residual unit.
+but the head, and stage 13 adds the head and compares in one step.
+Stage 8 reads ``eq_s7_erase``. In stage 9, rows 0 and 1 of each square
+read ``er_s8_error_p0`` and rows 2 and 3 read ``er_s8_error_p1``. Their
+Booth encoders read ``er_s8_code_p0`` (bits 3 to 0 of q) and
+``er_s8_code_p1`` (bits 7 to 3), and the encoder outputs are kept as for
+the point square of the residual unit. All four copies are kept
+registers.
 
 .. table::
 
    ====== ================================== =================================== ======
    Cycle  Registers                          Function                            ps
    ====== ================================== =================================== ======
-   8      ``er_s8_error``, ``er_s8_code``    sat8(rne(y -+ 64 lambda, 6)), and   712
-                                             a copy for the Booth encoders
-   9      ``er_s9_square``                   q squared, zero outside the window  826
+   8      ``er_s8_error_p*``,                sat8(rne(y -+ 64 lambda, 6)), row   737
+          ``er_s8_code_p*``                  and encoder copies per row pair
+   9      ``er_s9_square``                   q squared, zero outside the window  829
    10     ``er_s10_part``                    quad sum, tails and heads of a quad 686
    11     ``er_s11_tail``                    delay                               -
    12     ``er_s12_level``, ``er_s12_early`` tail + three quad sums              650
@@ -192,11 +202,13 @@ Residual
 
 The decisions are copied into ``rs_s9_ahead``, ``rs_s9_dec`` and two
 ``rs_s10_dec`` copies, so that no decision bit drives more than 24 loads.
-The point is held in four kept copies. The Booth encoders of v squared
-read ``rs_s12_point_code`` alone, the rows read ``rs_s12_point_sq`` and
-``rs_s12_point_flip``, and ``rs_s12_point`` drives the lanes and S_y. The
-encoder outputs are kept wires, because synthesis otherwise folds each
-encoder into the rows and the copy again drives every row bit.
+The point is held in seven kept copies. Rows 0 to 3 of v squared read
+``rs_s12_point_sq_p0`` and ``rs_s12_point_flip_p0``, rows 4 to 7 read
+the ``_p1`` pair, and the Booth encoders of each half read
+``rs_s12_point_code_p0`` (bits 7 to 0) or ``rs_s12_point_code_p1`` (bits
+14 to 7). ``rs_s12_point`` drives the lanes and S_y. The encoder outputs
+are kept wires, because synthesis otherwise folds each encoder into the
+rows and the copy again drives every row bit.
 
 .. table::
 
@@ -207,8 +219,8 @@ encoder into the rows and the copy again drives every row bit.
    9, 10  ``rs_s9_*``, ``rs_s10_dec_*``        decision copies                           -
    11     ``rs_s11_resid``                     u = x - sum g_j a[n+j-2]                  699
    11     ``rs_s11_half``                      sum of the earlier quad's u               559
-   12     ``rs_s12_point``, ``_sq``,           v, point flags                            695
-          ``_flip``, ``_code``
+   12     ``rs_s12_point``, ``_sq_p*``,        v, point flags                            727
+          ``_flip_p*``, ``_code_p*``
    13     ``rs_s13_sum_y``, ``rs_s13_count``   S_y, N                                    490
    13     ``rs_s13_square_sum``, ``_carry``    v squared in carry-save form              744
    14     ``rs_s14_sum_yy``                    S_yy                                      639
