@@ -231,8 +231,35 @@ module tac_baseline (
   endgenerate
 
   // First step at pass start, straight from the estimate input: e[1]
-  // is rne(d, 1) when the onset is point 0.
-  wire [17:0] bl_basis_first = (onset_point == 10'd0) ? ({1'b0, est_decay[17:1]} + {17'd0, est_decay[0] & est_decay[1]})
+  // is rne(d, 1) when the onset is point 0. The rounding increment is
+  // a prefix tree with kept levels; synthesis builds a ripple of OR
+  // gates from the plain add.
+  wire [17:0] bl_first_round;
+
+  generate
+    begin : first_round
+      wire [17:0] start = {est_decay[17:1], est_decay[0] & est_decay[1]};
+      (* keep = "true" *) wire [18*5-1:0] pro;
+      for (l = 0; l < 5; l = l + 1) begin : prefix
+        wire [17:0] last;
+        if (l == 0) begin : head
+          assign last = start;
+        end else begin : tail
+          assign last = pro[18 * (l - 1) +: 18];
+        end
+        for (b = 0; b < 18; b = b + 1) begin : col
+          if (b >= (1 << l)) begin : merge
+            assign pro[18 * l + b] = last[b] & last[b - (1 << l)];
+          end else begin : hold
+            assign pro[18 * l + b] = last[b];
+          end
+        end
+      end
+      assign bl_first_round = {1'b0, est_decay[17:1]} ^ pro[18 * 4 +: 18];
+    end
+  endgenerate
+
+  wire [17:0] bl_basis_first = (onset_point == 10'd0) ? bl_first_round
                              : (onset_point == 10'd1) ? 18'h20000
                              : 18'd0;
   wire [17:0] bl_basis_next  = pass_start    ? bl_basis_first
@@ -607,15 +634,21 @@ module tac_baseline (
   endgenerate
 
   // The look-ahead copy of the first two samples feeds the equalizer's
-  // later phases and keeps the quad register under 24 loads.
-  reg  [39:0] bl_s4_corr_q;
+  // later phases and keeps the quad register under 24 loads. The quad
+  // register is kept as well, since synthesis otherwise folds its first
+  // two samples into the copy and the copy drives both load sets.
+  (* keep = "true" *) reg [39:0] bl_s4_corr_q;
   (* keep = "true" *) reg [19:0] bl_s4_ahead_q;
   reg  [31:0] bl_s4_raw_q;
   reg  [5:0]  bl_s4_tag_q;
   reg  [9:0]  bl_s4_index_q;
 
+  (* keep = "true" *)
   always @(posedge clk) begin
-    bl_s4_corr_q  <= bl_quad_corr;
+    bl_s4_corr_q <= bl_quad_corr;
+  end
+
+  always @(posedge clk) begin
     bl_s4_raw_q   <= bl_quad_live ? bl_quad_raw : 32'd0;
     bl_s4_index_q <= bl_quad_index;
   end
