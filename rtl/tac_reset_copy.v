@@ -8,8 +8,9 @@ module tac_reset_copy (
     output rst_out
 );
 
-    // No reset of its own, because it follows rst_in within one edge
-    reg copy;
+    // No reset of its own, because it follows rst_in within one edge.
+    // Kept, so that flat synthesis leaves one copy in each unit.
+    (* keep = "true" *) reg copy;
 
     always @(posedge clk) begin
         copy <= rst_in;
