@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # Settings as the flow sees them, for the checks
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: all synth floorplan global-place place cts grt route final ci-flow checks early signoff records band clean
+.PHONY: all synth floorplan global-place place cts grt route final ci-flow vt-setup checks early signoff records band clean
 all: place
 
 # ----------------------------------------------------------------------
@@ -108,7 +108,20 @@ checks: $(RESULTS)/3_3_place_gp.odb
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/early
 
-ci-flow: checks early
+ci-flow: vt-setup checks early
+
+# SLVT is loaded for the band swap alone: its Liberty is in, synthesis,
+# repair and the tree may not pick it, and no fill, tap or tie cell is SL.
+vt-setup:
+	@case " $(call flow_setting,LIB_FILES) " in *_SLVT_*) ;; \
+	  *) echo "VT FAIL: no SLVT Liberty in LIB_FILES"; exit 1 ;; esac
+	@case " $(call flow_setting,DONT_USE_CELLS) " in *" *_ASAP7_75t_SL "*) ;; \
+	  *) echo "VT FAIL: SLVT cells are not in DONT_USE_CELLS"; exit 1 ;; esac
+	@for cell in $(call flow_setting,FILL_CELLS) $(call flow_setting,TAP_CELL_NAME) \
+	             $(call flow_setting,TIEHI_CELL_AND_PORT) $(call flow_setting,TIELO_CELL_AND_PORT); do \
+	  case $$cell in *_SL) echo "VT FAIL: $$cell is an SLVT fill, tap or tie cell"; exit 1 ;; esac; \
+	done
+	@echo "VT PASS: SLVT loaded for the band swap only"
 
 # The band on any stage's database: make band BAND_STAGE=5_1_grt
 BAND_STAGE ?= 3_place

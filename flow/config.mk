@@ -27,10 +27,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # Corners and cells
 # ----------------------------------------------------------------------
 
-# RVT comes first and gives the flops and clock buffers. With LVT beside
-# it (18% of the placed cells) every stage met with 85 ps to spare, so
-# SLVT is not loaded.
-export ASAP7_USE_VT   ?= RVT LVT
+# RVT comes first and gives the flops and clock buffers. SLVT is loaded
+# only for the band swap after placement and after the tree
+# (band_vt.tcl), so it is kept from synthesis, repair and the tree below.
+export ASAP7_USE_VT   ?= RVT LVT SLVT
 
 # Synthesis maps at SS, and the flow repairs setup at SS and hold at FF.
 export CORNER          = WC
@@ -38,9 +38,14 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The platform assigns this list after the design, so it is overridden.
-# DFFHQx4 has no scan twin, and every flop must become an SDFH.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform assigns these lists after the design, so they are
+# overridden. DFFHQx4 has no scan twin, and every flop must become an
+# SDFH. The platform adds SL fill and decap for the extra flavour, but
+# SLVT is there for the band swap alone, so fill stays RVT and LVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+override export FILL_CELLS     = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                                   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                                   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------
 # Synthesis
