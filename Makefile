@@ -33,14 +33,15 @@ all: place
 # and never for a new date alone.
 RTL_FILES           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_FILES         := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL_FILES))
+VT_INPUTS           := flow/scripts/band_vt.tcl scripts/band_stages.tcl constraints/func.sdc
 SYNTH_INPUTS        := $(SYNTH_FILES) constraints/$(DESIGN).sdc flow/config.mk \
                        flow/scripts/synth_keep.tcl
 FLOORPLAN_INPUTS    := flow/scripts/floorplan_area.tcl flow/scripts/scan_replace.tcl \
                        flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pin_place.tcl \
                        flow/scripts/global_place_done.tcl scripts/check_global_place.tcl
-PLACE_INPUTS        := flow/scripts/place_repair.tcl
-CTS_INPUTS          := flow/stages.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl
+PLACE_INPUTS        := flow/scripts/place_repair.tcl $(VT_INPUTS)
+CTS_INPUTS          := flow/stages.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl $(VT_INPUTS)
 GRT_INPUTS          := flow/stages.mk
 ROUTE_INPUTS        := flow/stages.mk
 FINAL_INPUTS        := flow/stages.mk flow/scripts/layer_rc.tcl
@@ -66,13 +67,23 @@ global-place: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/global_place.key
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+# The band swap runs in the flow's own environment, in a session of its
+# own on the stage's database, and writes the next one.
+band_vt = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/band_vt.tcl RUN_LOG_NAME_STEM=$(2) \
+          TAC_VT_INPUT=$(abspath $(RESULTS))/$(1).odb TAC_VT_OUTPUT=$(abspath $(RESULTS))/$(2).odb
+
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(KEYS)/place.key
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	$(call band_vt,3_5_place_dp,3_6_place_vt)
+	cp $(RESULTS)/3_6_place_vt.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-3_place.sdc
 
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts
+	$(call band_vt,4_1_cts,4_2_cts_vt)
+	cp $(RESULTS)/4_2_cts_vt.odb $(RESULTS)/4_cts.odb
 
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/grt.key

@@ -106,6 +106,13 @@ export TNS_END_PERCENT               = 100
 export SLEW_MARGIN                   = 25
 export TAC_PLACE_SETUP_MARGIN        = 30
 
+# Band swap after detailed placement and again after the tree
+# (band_vt.tcl): arithmetic stages below the floor get faster cells on
+# their worst paths. The cap leaves room under the 25% SLVT limit of
+# the specification.
+export TAC_BAND_FLOOR                ?= 120
+export TAC_SLVT_CAP                  ?= 20
+
 # ----------------------------------------------------------------------
 # Clock tree and later stages
 # ----------------------------------------------------------------------

@@ -17,6 +17,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl
 
+# After the tree, cells only in the cones of a stage above the top go
+# back to RVT and smaller drives, down to the top at most.
+export TAC_BAND_TOP                ?= 260
+
 # Hold margins cover the gap between the estimate at global route and the
 # extracted FF timing of run final-1. That gap was at most 10.9 ps at the
 # register data inputs and 6 ps on scan links within a clock leaf. Scan
