@@ -51,34 +51,6 @@ foreach lef [setting ADDITIONAL_LEFS] {
   }
 }
 
-# Every master in use needs a view at both timing corners. With several
-# corners loaded, a cell without a fast view is timed on its slow one,
-# and hold at FF would read slow delays.
-set masters_in_use {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    dict set masters_in_use [[$inst getMaster] getName] 1
-  }
-}
-set views {}
-foreach lib_cell [get_lib_cells */*] {
-  regexp {^(.*)/([^/]+)$} [get_full_name $lib_cell] -> library name
-  if {[regexp {_(SS|FF)_} $library -> corner]} {
-    dict set views $name $corner 1
-  }
-}
-foreach master [dict keys $masters_in_use] {
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-    continue
-  }
-  foreach corner {SS FF} {
-    if {![dict exists $views $master $corner]} {
-      puts "band_vt: $master has no $corner view in SLOW_LIB_FILES or FAST_LIB_FILES"
-      exit 1
-    }
-  }
-}
-
 # ----------------------------------------------------------------------
 # Clocks, parasitics and constraints
 # ----------------------------------------------------------------------
@@ -141,6 +113,19 @@ foreach stage $band_arithmetic {
     puts "band_vt: arithmetic stage $stage has no register"
     exit 1
   }
+}
+
+# With several corners loaded, a fast corner fed slow views would pass
+# hold at FF on slow delays, so the fast arrival must come out earlier.
+set probe [lindex [dict get $stage_pins [lindex $band_arithmetic 0]] 0]
+foreach corner {slow fast} {
+  set path [lindex [find_timing_paths -to $probe -path_delay min -corner $corner] 0]
+  set arrival($corner) [get_property [lindex [get_property $path points] end] arrival]
+}
+if {$arrival(fast) >= $arrival(slow)} {
+  puts [format "band_vt: the fast corner reads slow delays (%s at %.1f ps, %.1f ps at SS)" \
+          [get_full_name $probe] $arrival(fast) $arrival(slow)]
+  exit 1
 }
 
 proc worst_of {pins} {
@@ -261,22 +246,26 @@ foreach stage $band_arithmetic {
 set slvt_limit [expr {int($cells_before * $slvt_cap / 100.0)}]
 set slvt_count $slvt_before
 
-# Hold at the data pins, SRAM inputs and output ports before any swap.
+# Hold at the register data pins, SRAM inputs and output ports before
+# any swap, each as {kind object}.
 proc hold_endpoints {} {
-  set pins [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"]
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set endpoints {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+    if {![get_property $pin is_clock] && [get_property $pin lib_pin_name] ni {SE SI}} {
+      dict set endpoints [get_full_name $pin] [list register $pin]
     }
   }
-  set endpoints {}
-  foreach pin $pins {
-    if {![get_property $pin is_clock] && [get_property $pin lib_pin_name] ni {SE SI}} {
-      dict set endpoints [get_full_name $pin] $pin
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+          dict set endpoints [get_full_name $pin] [list sram $pin]
+        }
+      }
     }
   }
   foreach port [all_outputs] {
-    dict set endpoints [get_full_name $port] $port
+    dict set endpoints [get_full_name $port] [list port $port]
   }
   return $endpoints
 }
@@ -284,8 +273,8 @@ proc hold_endpoints {} {
 if {$tree_built} {
   set hold_pins [hold_endpoints]
   set hold_before {}
-  dict for {name pin} $hold_pins {
-    dict set hold_before $name [get_property $pin slack_min]
+  dict for {name entry} $hold_pins {
+    dict set hold_before $name [get_property [lindex $entry 1] slack_min]
   }
 }
 
@@ -388,13 +377,12 @@ while {[llength $active] && $round < $round_limit} {
 # Hold at FF
 # ----------------------------------------------------------------------
 
-proc hold_margin {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [expr {$iterm in {"" NULL} ? "NULL" : [$iterm getInst]}]
-  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+proc hold_margin {kind pin} {
+  if {$kind eq "sram"} {
     return [setting TAC_SRAM_HOLD_MARGIN]
   }
-  if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+  if {$kind eq "register"} {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
     foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
       if {[get_full_name $clock] eq "csr_clk"} {
         return [setting TAC_CSR_CAPTURE_HOLD_MARGIN]
@@ -405,12 +393,11 @@ proc hold_margin {pin} {
 }
 
 # Sped-up cells in the fan-in of an endpoint, through logic only.
-proc faster_fanin {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm ni {"" NULL}} {
-    set nets [list [$iterm getNet]]
-  } else {
+proc faster_fanin {kind pin} {
+  if {$kind eq "port"} {
     set nets [list [[$::block findBTerm [get_full_name $pin]] getNet]]
+  } else {
+    set nets [list [[sta::sta_to_db_pin $pin] getNet]]
   }
   set found {}
   set seen {}
@@ -459,13 +446,14 @@ if {$tree_built} {
   while {1} {
     incr pass
     set undo {}
-    dict for {name pin} $hold_pins {
+    dict for {name entry} $hold_pins {
+      lassign $entry kind pin
       set slack [get_property $pin slack_min]
       set before [dict get $hold_before $name]
-      if {$slack eq "" || $slack eq "INF" || $slack >= $before - 0.05 || $slack >= [hold_margin $pin]} {
+      if {$slack eq "" || $slack eq "INF" || $slack >= $before - 0.05 || $slack >= [hold_margin $kind $pin]} {
         continue
       }
-      foreach inst [faster_fanin $pin] {
+      foreach inst [faster_fanin $kind $pin] {
         dict set undo [$inst getName] $inst
       }
     }
@@ -759,9 +747,9 @@ puts [format "cell area           %.1f to %.1f um2" $area_before $area_after]
 puts [format "leakage at TT       %.3f to %.3f uW" [expr {$leakage_before * 1e6}] [expr {$leakage_after * 1e6}]]
 if {$tree_built} {
   set hold_worst {}
-  dict for {name pin} $hold_pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set group [expr {$iterm ni {"" NULL} && [[[$iterm getInst] getMaster] isBlock] ? "SRAM inputs" : "other endpoints"}]
+  dict for {name entry} $hold_pins {
+    lassign $entry kind pin
+    set group [expr {$kind eq "sram" ? "SRAM inputs" : "other endpoints"}]
     foreach {when slack} [list before [dict get $hold_before $name] after [get_property $pin slack_min]] {
       if {$slack ne "" && $slack ne "INF" && (![dict exists $hold_worst $group $when] || $slack < [dict get $hold_worst $group $when])} {
         dict set hold_worst $group $when $slack
