@@ -69,20 +69,20 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/global_place.key
 
 # The band swap runs in the flow's own environment, in a session of its
 # own on the stage's database, and writes the next one.
-band_vt = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/band_vt.tcl RUN_LOG_NAME_STEM=$(2) \
+band_vt = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/band_vt.tcl RUN_LOG_NAME_STEM=$(2) TAC_VT_STAGE=$(3) \
           TAC_VT_INPUT=$(abspath $(RESULTS))/$(1).odb TAC_VT_OUTPUT=$(abspath $(RESULTS))/$(2).odb
 
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(KEYS)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp
-	$(call band_vt,3_5_place_dp,3_6_place_vt)
+	$(call band_vt,3_5_place_dp,3_6_place_vt,place)
 	cp $(RESULTS)/3_6_place_vt.odb $(RESULTS)/3_place.odb
 	$(ORFS) do-3_place.sdc
 
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 	$(ORFS) do-4_1_cts
-	$(call band_vt,4_1_cts,4_2_cts_vt)
+	$(call band_vt,4_1_cts,4_2_cts_vt,cts)
 	cp $(RESULTS)/4_2_cts_vt.odb $(RESULTS)/4_cts.odb
 
 grt: $(RESULTS)/5_1_grt.odb

@@ -110,7 +110,7 @@ export TAC_PLACE_SETUP_MARGIN        = 30
 # (band_vt.tcl): arithmetic stages below the floor get faster cells on
 # their worst paths. The cap leaves room under the 25% SLVT limit of
 # the specification.
-export TAC_BAND_FLOOR                ?= 120
+export TAC_PLACE_BAND_FLOOR          ?= 120
 export TAC_SLVT_CAP                  ?= 20
 
 # ----------------------------------------------------------------------

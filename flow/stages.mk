@@ -17,8 +17,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl
 
-# After the tree, cells only in the cones of a stage above the top go
-# back to RVT and smaller drives, down to the top at most.
+# After the tree the floor is set 20 ps above the placement's, because
+# the routed top of release-1 was 286.4 ps and the top moves below stop
+# near 260 ps. Cells only in the cones of a stage above the top go back
+# to RVT and smaller drives, down to the top at most.
+export TAC_CTS_BAND_FLOOR          ?= 140
 export TAC_BAND_TOP                ?= 260
 
 # Hold margins cover the gap between the estimate at global route and the

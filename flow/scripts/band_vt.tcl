@@ -18,7 +18,8 @@ proc setting {name {default ""}} {
 
 set input_odb  [setting TAC_VT_INPUT]
 set output_odb [setting TAC_VT_OUTPUT]
-set floor      [setting TAC_BAND_FLOOR]
+set stage_name [setting TAC_VT_STAGE]
+set floor      [setting TAC_[string toupper $stage_name]_BAND_FLOOR]
 set top        [setting TAC_BAND_TOP]
 set slvt_cap   [setting TAC_SLVT_CAP]
 set started    [clock seconds]
