@@ -177,7 +177,7 @@ and hold. Five more cases were found.
      - medium
      - A core reset of 8 cycles while the lanes are gated off: a reset copy clocked behind the gate captures 1 and stays at 1, so the next window drops its first point at ``lane_s0``.
      - Each reset copy is clocked by the unit's ungated clock.
-     - Bench ``test=reset`` runs, and the lane reset unit test in CI, which fails with the copy on the gated clock.
+     - Bench ``test=reset`` runs, and the lane reset unit test (``tests/unit/reset_run.sh``, ``make ci-unit`` in CI), which fails in four of seven windows with the copy on the gated clock.
    * - DR-19
      - medium
      - Release 1.0 was described as signed off while the band record failed.

@@ -484,9 +484,11 @@ Implementation
 The RTL was frozen at commit 9e7bcff. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, given in its
 commit. Commit c917bef moved logic between pipeline stages of the
-baseline, erasure, residual and lane units for the stage slack band. A
-later change gave each datapath unit its own copy of the core reset
-(section 2.2). Both leave every port cycle-exact.
+baseline, erasure, residual and lane units for the stage slack band.
+The changes of release 1.1 gave each datapath unit its own copy of the
+core reset (section 2.2), built the word-0 basis step as a prefix tree,
+and gave the squarers and the equalizer their own launch copies (section
+6). All leave every port cycle-exact.
 
 .. include:: units/stages.rst
 
