@@ -2,6 +2,11 @@
 # floorplan_area.tcl : design area on the fixed outline
 # ======================================================================
 
+# The floorplan's repair swaps Vt, and the stock floorplan step sets no
+# dont-use list, so without this it picks SLVT cells, which are loaded
+# for the band swap alone.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
