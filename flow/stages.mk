@@ -24,6 +24,12 @@ export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl
 export TAC_CTS_BAND_FLOOR          ?= 140
 export TAC_BAND_TOP                ?= 260
 
+# The platform keeps the fractional drives (xp33, xp5, xp67) from repair.
+# A top move may use them, because it only slows a path with slack to
+# spare: LVT to RVT alone took sl_s8 from 347.9 to 290.7 ps on a trial
+# tree database, and with them to 278.6 ps.
+export TAC_VT_TOP_ALLOWED          ?= *xp*_ASAP7*
+
 # Hold margins cover the gap between the estimate at global route and the
 # extracted FF timing of run final-1. That gap was at most 10.9 ps at the
 # register data inputs and 6 ps on scan links within a clock leaf. Scan

@@ -578,24 +578,39 @@ proc cell_slack {inst} {
 }
 
 # Smaller drives of the same function and flavour, no wider, and none
-# that DONT_USE_CELLS keeps from the flow, largest drive first.
+# that DONT_USE_CELLS keeps from the flow, largest drive first. The
+# fractional drives (xp33, xp5, xp67) that the platform keeps from
+# repair are allowed here when TAC_VT_TOP_ALLOWED names them, since a
+# top move only ever slows a path that has slack to spare.
+proc drive_value {text} {
+  regsub {^p} $text {0p} text
+  return [string map {p .} $text]
+}
+
 proc smaller_drives {inst} {
   set master [$inst getMaster]
-  if {![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> function drive suffix]} {
+  set pattern {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_(R|L|SL)$}
+  if {![regexp $pattern [$master getName] -> function drive suffix]} {
     return {}
   }
+  set drive [drive_value $drive]
   set found {}
   foreach lib [$::db getLibs] {
     foreach other [$lib getMasters] {
-      if {![regexp "^${function}x(\[0-9\]+)f?_ASAP7_75t_${suffix}\$" [$other getName] -> other_drive]} {
+      if {![regexp $pattern [$other getName] -> other_function other_drive other_suffix]} {
         continue
       }
+      if {$other_function ne $function || $other_suffix ne $suffix} {
+        continue
+      }
+      set other_drive [drive_value $other_drive]
       if {$other_drive >= $drive || [$other getWidth] > [$master getWidth]} {
         continue
       }
       set kept 0
-      foreach pattern $::dont_use {
-        if {$pattern ne "*_ASAP7_75t_SL" && [string match $pattern [$other getName]]} {
+      foreach pattern_used $::dont_use {
+        if {$pattern_used ne "*_ASAP7_75t_SL" && $pattern_used ni $::top_allowed &&
+            [string match $pattern_used [$other getName]]} {
           set kept 1
         }
       }
@@ -604,10 +619,11 @@ proc smaller_drives {inst} {
       }
     }
   }
-  lmap entry [lsort -integer -decreasing -index 0 [lsort -index 1 $found]] { lindex $entry 2 }
+  lmap entry [lsort -real -decreasing -index 0 [lsort -index 1 $found]] { lindex $entry 2 }
 }
 
 set dont_use [setting DONT_USE_CELLS]
+set top_allowed [setting TAC_VT_TOP_ALLOWED none]
 
 # Worst slack of the stage's paths that start at no reset source, or
 # "" when all of them keep the top target. The reset tree feeds every
@@ -634,10 +650,12 @@ if {$tree_built} {
   foreach stage $band_arithmetic {
     dict set top_before $stage [stage_worst $stage]
   }
+  set recovered {}
   foreach stage $band_arithmetic {
     if {[data_worst $stage] ne ""} {
       continue
     }
+    lappend recovered $stage
     set ranked {}
     foreach inst [stage_only_cells $stage] {
       lappend ranked [list [cell_slack $inst] [$inst getName] $inst]
@@ -698,8 +716,15 @@ if {$tree_built} {
             [stage_worst $stage] [llength $ranked] $count [dict size $moved]]
   }
 
-  # No other stage may fall.
+  # No other stage may fall, and a recovered one stays at the top.
   foreach stage $band_arithmetic {
+    if {$stage in $recovered} {
+      if {[stage_worst $stage] < min($top, [dict get $top_before $stage]) - 0.5} {
+        puts [format "band_vt: %s fell to %.1f ps, below the top of %.1f ps" $stage [stage_worst $stage] $top]
+        exit 1
+      }
+      continue
+    }
     if {[stage_worst $stage] < [dict get $top_before $stage] - 0.5} {
       puts [format "band_vt: %s fell from %.1f to %.1f ps in the top moves" $stage \
               [dict get $top_before $stage] [stage_worst $stage]]
