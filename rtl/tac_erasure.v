@@ -459,8 +459,11 @@ module tac_erasure (
   endgenerate
 
   // The earlier quad waits in er_s12_early and leaves with the later one.
-  reg  [31:0] er_s12_early;
-  reg  [63:0] er_s13_word;
+  // The word's upper half has the same input as er_s12_early, so both are
+  // kept: merged, the write data came from the erasure unit instead of
+  // the spine, and stage 13 lost its mark register.
+  (* keep = "true" *) reg  [31:0] er_s12_early;
+  (* keep = "true" *) reg  [63:0] er_s13_word;
   reg  [9:0]  er_s13_addr;
   reg         er_s13_write;
 
