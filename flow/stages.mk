@@ -30,6 +30,11 @@ export TAC_BAND_TOP                ?= 260
 # tree database, and with them to 278.6 ps.
 export TAC_VT_TOP_ALLOWED          ?= *xp*_ASAP7*
 
+# Top moves take every cell of a high stage's cones whose own paths all
+# keep the top. The mark compare feeds er_s12_early and the output word
+# alike, so no cell of it lies in the cones of er_s13 alone.
+export TAC_VT_TOP_CONE             ?= whole
+
 # Hold margins cover the gap between the estimate at global route and the
 # extracted FF timing of run final-1. That gap was at most 10.9 ps at the
 # register data inputs and 6 ps on scan links within a clock leaf. Scan

@@ -557,7 +557,7 @@ proc stage_only_cells {stage} {
   }
   set cells {}
   foreach inst $order {
-    if {[dict get $only [$inst getName]] && [swappable $inst]} {
+    if {($::top_cone eq "whole" || [dict get $only [$inst getName]]) && [swappable $inst]} {
       lappend cells $inst
     }
   }
@@ -624,6 +624,7 @@ proc smaller_drives {inst} {
 
 set dont_use [setting DONT_USE_CELLS]
 set top_allowed [setting TAC_VT_TOP_ALLOWED none]
+set top_cone    [setting TAC_VT_TOP_CONE only]
 
 # Worst slack of the stage's paths that start at no reset source, or
 # "" when all of them keep the top target. The reset tree feeds every
@@ -650,12 +651,10 @@ if {$tree_built} {
   foreach stage $band_arithmetic {
     dict set top_before $stage [stage_worst $stage]
   }
-  set recovered {}
   foreach stage $band_arithmetic {
     if {[data_worst $stage] ne ""} {
       continue
     }
-    lappend recovered $stage
     set ranked {}
     foreach inst [stage_only_cells $stage] {
       lappend ranked [list [cell_slack $inst] [$inst getName] $inst]
@@ -712,20 +711,14 @@ if {$tree_built} {
         dict unset moved $name
       }
     }
-    puts [format "band_vt: %-8s %6.1f ps, %d cells only in its cones, %d moved, %d kept" $stage \
+    puts [format "band_vt: %-8s %6.1f ps, %d cells in its cones, %d moved, %d kept" $stage \
             [stage_worst $stage] [llength $ranked] $count [dict size $moved]]
   }
 
-  # No other stage may fall, and a recovered one stays at the top.
+  # No stage may fall below the top target, or below its own figure
+  # where that was lower.
   foreach stage $band_arithmetic {
-    if {$stage in $recovered} {
-      if {[stage_worst $stage] < min($top, [dict get $top_before $stage]) - 0.5} {
-        puts [format "band_vt: %s fell to %.1f ps, below the top of %.1f ps" $stage [stage_worst $stage] $top]
-        exit 1
-      }
-      continue
-    }
-    if {[stage_worst $stage] < [dict get $top_before $stage] - 0.5} {
+    if {[stage_worst $stage] < min($top, [dict get $top_before $stage]) - 0.5} {
       puts [format "band_vt: %s fell from %.1f to %.1f ps in the top moves" $stage \
               [dict get $top_before $stage] [stage_worst $stage]]
       exit 1
