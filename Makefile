@@ -44,6 +44,7 @@ PLACE_INPUTS        := flow/scripts/place_repair.tcl $(VT_INPUTS)
 CTS_INPUTS          := flow/stages.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl $(VT_INPUTS)
 GRT_INPUTS          := flow/stages.mk
 ROUTE_INPUTS        := flow/stages.mk
+FILL_INPUTS         := flow/fill.mk flow/config.mk flow/stages.mk
 FINAL_INPUTS        := flow/stages.mk flow/scripts/layer_rc.tcl
 
 $(KEYS)/%.key: FORCE
@@ -90,8 +91,14 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/grt.key
 	$(ORFS) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
+	$(ORFS) do-5_2_route
+
+# Fill reads flow/fill.mk, which adds the SLVT fill to the settings.
+ORFS_FILL := $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/fill.mk,$(ORFS))
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(KEYS)/fill.key
+	$(ORFS_FILL) do-5_3_fillcell
+	$(ORFS) do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(KEYS)/final.key
@@ -122,15 +129,15 @@ early: $(RESULTS)/3_3_place_gp.odb
 ci-flow: vt-setup checks early
 
 # SLVT is loaded for the band swap alone: its Liberty is in, synthesis,
-# repair and the tree may not pick it, and no fill, tap or tie cell is SL.
+# repair and the tree may not pick it, and no tap or tie cell is SL.
 vt-setup:
 	@case " $(call flow_setting,LIB_FILES) " in *_SLVT_*) ;; \
 	  *) echo "VT FAIL: no SLVT Liberty in LIB_FILES"; exit 1 ;; esac
 	@case " $(call flow_setting,DONT_USE_CELLS) " in *" *_ASAP7_75t_SL "*) ;; \
 	  *) echo "VT FAIL: SLVT cells are not in DONT_USE_CELLS"; exit 1 ;; esac
-	@for cell in $(call flow_setting,FILL_CELLS) $(call flow_setting,TAP_CELL_NAME) \
+	@for cell in $(call flow_setting,TAP_CELL_NAME) \
 	             $(call flow_setting,TIEHI_CELL_AND_PORT) $(call flow_setting,TIELO_CELL_AND_PORT); do \
-	  case $$cell in *_SL) echo "VT FAIL: $$cell is an SLVT fill, tap or tie cell"; exit 1 ;; esac; \
+	  case $$cell in *_SL) echo "VT FAIL: $$cell is an SLVT tap or tie cell"; exit 1 ;; esac; \
 	done
 	@echo "VT PASS: SLVT loaded for the band swap only"
 
