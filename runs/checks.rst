@@ -81,6 +81,18 @@ placed and clock-tree databases of that run.
    * - ``scripts/scan_sdf.sh``
      - SS SDF with every delay set to zero, as if the annotation had not taken
      - all 16 chains shift correctly and Icarus reports no SDF message, yet SCAN SDF FAILED ("SS: earliest clock arrival 0.0 ps, so the SDF delays did not take"), exit 1
+   * - ``scripts/band_record.tcl`` (mode ``func``, stage classes), release-1 database
+     - the map entry of the erasure squarer registers removed; the reset-source pattern set to a name that matches nothing
+     - BAND FAIL ("32 registers of the correction path and fit lanes have no class, first u_erasure.square[*].row[*].hi (12, ...)"), exit 1; BAND FAIL ("no reset source register matches no_such_register"), exit 1
+   * - ``tests/unit/reset_run.sh`` (lane across minimum core resets)
+     - the fit lane's reset copy clocked by the gated clock (DR-18); the copy's output stuck at 0
+     - FAIL in windows 1, 2, 4 and 6 ("FAIL window 1: se 000000b73b/000000bf29 ..."), exit 1; with the copy stuck at 0, FAIL in 7 of 7 windows, exit 1
+   * - ``make vt-setup``
+     - ``ASAP7_USE_VT = RVT LVT``
+     - VT FAIL ("no SLVT Liberty in LIB_FILES"), exit 1
+   * - ``flow/scripts/band_vt.tcl``, fast-corner check
+     - ``FAST_LIB_FILES`` set to the SS Liberty
+     - the stage stops with a failure, since the fast corner gives no FF delays
 
 The chain census and the SDF-annotated shift were shown on the files of
 run final-1. The zero-delay run shows why the clock arrival is checked,

@@ -39,8 +39,31 @@ foreach inst [$start_block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / (double([$start_core dx]) * [$start_core dy])}]
+
+# The outline is fixed, so a netlist that grows can miss the planned
+# utilization. Such a miss stands open while signoff/pending lists it
+# under the key utilization, and fails otherwise.
+set open_items {}
+set utilization_listed 0
+if {[catch {open signoff/pending} channel]} {
+  fail "cannot read signoff/pending"
+} else {
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^utilization\s} $line]} {
+      set utilization_listed 1
+    }
+  }
+  close $channel
+}
 if {abs($utilization - $::env(TAC_UTILIZATION)) > 1.0} {
-  fail [format "starting utilization %.1f%%, planned %s%%" $utilization $::env(TAC_UTILIZATION)]
+  set finding [format "starting utilization %.2f%%, planned %s%%" $utilization $::env(TAC_UTILIZATION)]
+  if {$utilization_listed} {
+    lappend open_items $finding
+  } else {
+    fail $finding
+  }
+} elseif {$utilization_listed} {
+  fail "signoff/pending lists utilization, but it is met"
 }
 
 # The outline is fixed, so any other die or core fails.
@@ -438,6 +461,9 @@ foreach layer {M8 M9} {
 
 puts [format "starting utilization %.2f%%, core %s x %s um, %d scan flops, longest chain %d" \
         $utilization [um [$core dx]] [um [$core dy]] $flops_total $longest]
+foreach item $open_items {
+  puts "CHECK OPEN: $item, listed in signoff/pending"
+}
 foreach failure $failures {
   puts "CHECK FAIL: $failure"
 }

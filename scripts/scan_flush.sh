@@ -90,8 +90,9 @@ for library in "$platform"/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v
 done
 cat "$platform/stdcell/empty.v" >> "$models/cells_r.v"
 
-# The LVT cells have the same functions as the RVT ones
+# The LVT and SLVT cells have the same functions as the RVT ones
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$models/cells_r.v" > "$models/cells_l.v"
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$models/cells_r.v" > "$models/cells_sl.v"
 sed '/^[[:space:]]*specify/,/endspecify/d' "$platform/fakeram_256x64.v" > "$models/fakeram_256x64.v"
 
 # Stop if an edit of the models did not take
@@ -106,7 +107,7 @@ grep -q 'specify'                           "$models/cells_r.v" && fail "specify
 echo "netlist  $netlist"
 echo "chains   $chains"
 if ! iverilog -g2012 -o "$build/scan_flush.vvp" -s scan_flush_tb \
-    "$root/tb/scan_flush_tb.v" "$netlist" "$models/cells_r.v" "$models/cells_l.v" \
+    "$root/tb/scan_flush_tb.v" "$netlist" "$models/cells_r.v" "$models/cells_l.v" "$models/cells_sl.v" \
     "$models/fakeram_256x64.v" > "$build/scan_flush_build.log" 2>&1; then
   tail -5 "$build/scan_flush_build.log"
   fail "Icarus build (see $build/scan_flush_build.log)"

@@ -91,6 +91,7 @@ for library in "$platform"/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v
 done
 cat "$platform/stdcell/empty.v" >> "$models/cells_r.v"
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$models/cells_r.v" > "$models/cells_l.v"
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$models/cells_r.v" > "$models/cells_sl.v"
 sed 's/(posedge clk \*> rd_out)/(clk *> rd_out)/' "$platform/fakeram_256x64.v" > "$models/fakeram_256x64.v"
 
 # Stop if an edit of the models did not take
@@ -138,7 +139,7 @@ run_corner() {
   # Build and run
   if ! iverilog -g2012 -gspecify -o "$work/scan_sdf.vvp" \
       -s scan_flush_tb -s scan_sdf_monitor -s scan_sdf_windows "$root/tb/scan_flush_tb.v" "$root/tb/scan_sdf_tb.v" \
-      "$work/windows.v" "$work/netlist.v" "$models/cells_r.v" "$models/cells_l.v" "$models/fakeram_256x64.v" \
+      "$work/windows.v" "$work/netlist.v" "$models/cells_r.v" "$models/cells_l.v" "$models/cells_sl.v" "$models/fakeram_256x64.v" \
       > "$work/build.log" 2>&1; then
     tail -5 "$work/build.log"
     fail "$corner: Icarus build (see $work/build.log)"

@@ -63,8 +63,9 @@ for library in "$platform"/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v
 done
 cat "$platform/stdcell/empty.v" >> "$models/cells_r.v"
 
-# The LVT cells have the same functions as the RVT ones
+# The LVT and SLVT cells have the same functions as the RVT ones
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$models/cells_r.v" > "$models/cells_l.v"
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$models/cells_r.v" > "$models/cells_sl.v"
 
 # The SRAM model ORs a write into the old word, so the copy writes the
 # word plainly.
@@ -84,7 +85,7 @@ grep -q 'mem\[addr_in\] <= wd_in;'          "$models/fakeram_256x64.v" || fail "
 
 echo "netlist  $netlist"
 if ! iverilog -g2012 -o "$build/xprop.vvp" -s xprop_tb \
-    "$root/tb/xprop_tb.v" "$netlist" "$models/cells_r.v" "$models/cells_l.v" \
+    "$root/tb/xprop_tb.v" "$netlist" "$models/cells_r.v" "$models/cells_l.v" "$models/cells_sl.v" \
     "$models/fakeram_256x64.v" > "$build/xprop_build.log" 2>&1; then
   tail -5 "$build/xprop_build.log"
   fail "Icarus build (see $build/xprop_build.log)"
