@@ -167,12 +167,12 @@ and hold. Five more cases were found.
      - high
      - ``sl_s8`` captures the rounded, saturated soft sample, so it is arithmetic, and on final-1 its worst path was the reset from ``scan_mode`` at 258.6 ps. Removing a reset path only raises a stage's worst slack, so reset copies alone cannot lower the top (``rs_s9`` 239.6 ps, ``bl_s3`` 211.4 ps).
      - The band is recorded in mode ``func`` with data and reset paths apart, the floor target is set from that top, and each unit's tag and valid registers take a registered copy of the core reset.
-     - Band record of release-1 in mode ``func`` (``runs/band_4.rst``) and of release-1.1 (``runs/release_1_1.rst``).
+     - Band record of release-1 in mode ``func`` (``runs/band_4.rst``) and of release-1.1 (``runs/release_1_1.rst``), where every reset path lies at 410 ps or more and the top is a data path.
    * - DR-17
      - medium
      - Four clones of a squarer launch bit put four D pins, placed among the Booth encoders, on the last gate of the error logic, so the squarer stage loses what the Booth stage gains.
-     - Each clone duplicates the last gate of its D cone, and a stage and the stage that launches into it are judged together.
-     - Band record of ``er_s8`` with ``er_s9`` and of ``rs_s12`` with ``rs_s13`` in ``runs/release_1_1.rst``.
+     - Each clone is to duplicate the last gate of its D cone, and a stage and the stage that launches into it are judged together. Flat synthesis merged the duplicated gates, so in release 1.1 the copies of one bit still share one D net, and the fix stays open.
+     - Band record of ``er_s8`` with ``er_s9`` (84.3 and 116.9 ps) and of ``rs_s12`` with ``rs_s13`` (164.9 and 138.9 ps) in ``runs/release_1_1.rst``.
    * - DR-18
      - medium
      - A core reset of 8 cycles while the lanes are gated off: a reset copy clocked behind the gate captures 1 and stays at 1, so the next window drops its first point at ``lane_s0``.

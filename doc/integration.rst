@@ -464,3 +464,26 @@ commit it was built from. The views are listed below.
 The figures of this document are those of run close-1, unless a section
 names run final-1. Runs close-1 and release-1 were built from the same
 inputs at the same thread count.
+
+The views of release 1.1 come from run release-1.1, whose netlist holds
+the band swap's SLVT cells (51 of 72,514) and one registered reset copy
+in each datapath unit. Pins, outline, straps and budgets are unchanged.
+The figures that moved are given in the following table.
+
+.. table::
+
+   ================================== ============== ===============
+   Figure                             close-1        release-1.1
+   ================================== ============== ===============
+   setup slack, func SS               +17.2 ps       +16.1 ps
+   hold slack, func FF                +0.3 ps        +2.5 ps
+   mean clk arrival at SS             320 ps         344 ps
+   csr_clk against clk at SS          +27 ps         +19 ps
+   power of one instance (workload)   57.2 mW        57.8 mW
+   static IR drop                     1.35%          1.38%
+   utilization, start and routed      56.5%, 58.5%   57.0%, 59.1%
+   scan flops on clk chains           559 or 560     573 or 574
+   ================================== ============== ===============
+
+The Liberty views of release 1.1 need the SLVT Liberty of the kit beside
+the RVT and LVT sets at an SoC top that reads the netlist.

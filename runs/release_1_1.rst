@@ -23,8 +23,8 @@ then ran on that database:
 3. ``signoff run signoff/hawkbit_tac.toml --release`` into a folder of
    its own.
 
-An earlier clone (of commit eda7620, without the kept output word and
-the whole-cone top moves) was routed too and stopped at the same fill
+An earlier clone, run rel-1.1a (commit eda7620, without the kept output
+word and the whole-cone top moves), was routed too and stopped at the same fill
 step. Its tree-stage figures are quoted below where they decided a
 change.
 
@@ -164,12 +164,45 @@ Utilization is starting and final. The starting figure is now 57.01%,
 0.01 points outside the floorplan check's one point around 56%, and it is
 listed in ``signoff/pending``.
 
-Sign-off
---------
+Sign-off, records and hand-off
+------------------------------
 
 ``signoff run --record`` gave ``SIGNOFF PASS hawkbit_tac: 27 passed; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The
-lock was not compared in that clone, since no lock folder lay beside it.
+lock was not compared in that run, since no lock folder lay beside the
+clone. The ``--release`` run, with the lock folder in place, gave
+``SIGNOFF PASS hawkbit_tac: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, the lock and the record compared.
+
+The first ``make records`` ran on the clone as built. Its band, fanout,
+clock, Vt, utilization and hold records passed or gave the figures
+above, and three failed: the floorplan check on the starting
+utilization of 57.01%, and the scan flush, SDF shift and four-state
+simulations, whose cell models had no SLVT cells. The commit after
+0472aa1 listed the utilization in ``signoff/pending`` (the floorplan
+check keeps such an item open) and added the SLVT models. Those files
+were copied into the clone, which left its tree different from commit
+0472aa1 in these five files and ``runs/signoff.csv``, and ``make
+records`` was run again:
+
+.. code-block:: text
+
+   BAND FAIL: arithmetic stages span 84.3 ps (er_s8) to 295.4 ps (lane_s0), 211.1 ps against a 150 ps band
+   FANOUT PASS: no datapath register drives more than 24 loads
+   CLOCK PASS: both trees built and apart, every sink timed
+   VT PASS: SLVT holds 0.1% of the cells, limit 25.0%
+   UTILIZATION PASS: final utilization 59.1%, every pin on its edge
+   CHECK OPEN: starting utilization 57.01%, planned 56%, listed in signoff/pending
+   HOLD PASS: 1702 hold buffers classified
+   SCAN CENSUS PASSED  9057 registers, 9053 on chains, 4 off with reasons
+   SCAN FLUSH PASSED  16 chains, 1245 clk cycles
+RECORD_LINES
+
+``make handoff`` wrote 21 views and the manifest from the database that
+sign-off judged. The manifest notes the tree as not clean, for the files
+above. The views are the same kinds as in release 1.0 (GDS of 98.0 MB,
+LEF, both netlists, three SPEF, twelve Liberty and SDC files,
+``exceptions.txt`` and ``band.txt``, now timed in mode ``func``).
 
 What did not work or was not checked
 ------------------------------------

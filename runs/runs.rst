@@ -18,25 +18,27 @@ estimates.
 
 .. table::
 
-   ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
-   Run       LANES   Stage reached  WNS (ps)   TNS (ps)  Hold (ps)   Overflow   DRC       Area (um2)     Note
-   ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
-   synth-1   6       synthesis      n/a        n/a       n/a         n/a        n/a       17,577         112,435 cells; sets LANES = 4
-   place-2   4       placement      -5.9       -147      not run     not run    not run   15,623         only scan_en paths to SE pins fail
-   place-3   4       placement      0.0        0         not run     not run    not run   15,723         worst slack +31 ps
-   place-4   4       placement      0.0        0         not run     not run    not run   15,716         new solver; worst slack +28.8 ps
-   place-5   4       placement      0.0        0         not run     not run    not run   15,716         scan chain 15 on csr_clk; as place-4
-   route-1   4       sign-off       0.0        0         -11.5       0          5,850     16,013         setup +16.8 ps; see route_1.rst
-   final-1   4       sign-off       0.0        0         +10.3       0          0         16,231         frozen RTL; setup +10.7 ps; final_1.rst
-   eco-1     4       ECO route      n/a        n/a       +10.2       n/a        n/a       16,231         stopped; whole block rerouted; eco_1.rst
-   hold-2    4       global route   -2.6       -17       +12.0       0          not run   n/a            1,354 hold buffers; hold.rst
-   hold-3    4       global route   -2.6       n/a       +12.0       0          not run   n/a            1,501 hold buffers; closing flow; hold.rst
-   band-1    4       placement      +38.9      0         not run     not run    not run   15,729         band 320.8 ps at placement; band_1.rst
-   band-2    4       placement      +31.6      0         not run     not run    not run   15,796         band 289.8 ps at placement; band_2.rst
-   band-3    4       global route   +30.6      0         not run     0          not run   15,801         band 210.1 ps placed, 241.9 ps GRT; band_3.rst
-   close-1   4       sign-off       0.0        0         +0.3        0          0         16,029         band RTL, hold flow; setup +17.2 ps; close_1.rst
-   release-1 4       sign-off       0.0        0         +0.3        0          0         16,029         release 1.0; setup +19.6 ps; release_1.rst
-   ========= ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+   =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+   Run         LANES   Stage reached  WNS (ps)   TNS (ps)  Hold (ps)   Overflow   DRC       Area (um2)     Note
+   =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+   synth-1     6       synthesis      n/a        n/a       n/a         n/a        n/a       17,577         112,435 cells; sets LANES = 4
+   place-2     4       placement      -5.9       -147      not run     not run    not run   15,623         only scan_en paths to SE pins fail
+   place-3     4       placement      0.0        0         not run     not run    not run   15,723         worst slack +31 ps
+   place-4     4       placement      0.0        0         not run     not run    not run   15,716         new solver; worst slack +28.8 ps
+   place-5     4       placement      0.0        0         not run     not run    not run   15,716         scan chain 15 on csr_clk; as place-4
+   route-1     4       sign-off       0.0        0         -11.5       0          5,850     16,013         setup +16.8 ps; see route_1.rst
+   final-1     4       sign-off       0.0        0         +10.3       0          0         16,231         frozen RTL; setup +10.7 ps; final_1.rst
+   eco-1       4       ECO route      n/a        n/a       +10.2       n/a        n/a       16,231         stopped; whole block rerouted; eco_1.rst
+   hold-2      4       global route   -2.6       -17       +12.0       0          not run   n/a            1,354 hold buffers; hold.rst
+   hold-3      4       global route   -2.6       n/a       +12.0       0          not run   n/a            1,501 hold buffers; closing flow; hold.rst
+   band-1      4       placement      +38.9      0         not run     not run    not run   15,729         band 320.8 ps at placement; band_1.rst
+   band-2      4       placement      +31.6      0         not run     not run    not run   15,796         band 289.8 ps at placement; band_2.rst
+   band-3      4       global route   +30.6      0         not run     0          not run   15,801         band 210.1 ps placed, 241.9 ps GRT; band_3.rst
+   close-1     4       sign-off       0.0        0         +0.3        0          0         16,029         band RTL, hold flow; setup +17.2 ps; close_1.rst
+   release-1   4       sign-off       0.0        0         +0.3        0          0         16,029         release 1.0; setup +19.6 ps; release_1.rst
+   rel-1.1a    4       fill (stopped) n/a        n/a       n/a         not read   not run   n/a            eda7620; fill DPL-0050; release_1_1.rst
+   release-1.1 4       sign-off       0.0        0         +2.5        0          0         16,183         release 1.1; band 211.1 ps; release_1_1.rst
+   =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
 Run place-4 was made at commit ceaba6a; its record is ``place_4.rst``, and
@@ -64,3 +66,8 @@ hold-3 on the fixed outline, built by ``make final`` in a clean clone and
 signed off with ``--record`` (``close_1.rst``). Run release-1 rebuilt
 the same inputs from a clean clone for release 1.0 and ran ``make
 signoff``, ``make handoff`` and the release bars (``release_1.rst``).
+
+Run rel-1.1a was a clean clone of commit eda7620 with the band swap
+stages, routed and stopped at fill (DPL-0050). Run release-1.1 is the
+clean clone of the release, whose record ``release_1_1.rst`` gives the
+band by stage against release-1.

@@ -14,79 +14,84 @@ more SRAMs. Control and configuration sit behind AXI4-Lite.
 
 ![routed block](runs/route.png)
 
-The picture is the routed design of run `close-1` drawn from its GDS (M2
+The picture is the routed design of run `release-1.1` drawn from its GDS (M2
 blue, M3 green, M4 yellow, M5 orange, M6 violet, M7 cyan, the M9 supply
 straps red), made by `scripts/gds_picture.py`. The routed metal density of
-each layer is in `runs/density.png` (`scripts/density_map.py`).
+each layer of run `close-1` is in `runs/density.png`
+(`scripts/density_map.py`).
 
 ## Status
 
-The RTL was frozen at commit 9e7bcff. Commit c917bef moved logic between
-pipeline stages for the stage slack band and leaves every port
-cycle-exact; a later change to `rtl/` needs a reason from a report, a
-review finding or a failing test. Run `close-1` built that RTL from a
-clean clone to GDS, with the fixed outline and the clock-tree hold flow,
-and the sign-off command gave **SIGNOFF PASS** on it in both modes at SS,
-TT and FF (`runs/close_1.rst`). `runs/signoff.csv`, which the record check
-compares, was written on `close-1` by `signoff run --record`.
+The RTL was frozen at commit 9e7bcff. Commit c917bef and the changes of
+release 1.1 (a registered core reset in each datapath unit, the word-0
+basis step as a prefix tree, launch copies for the squarers and the
+erasure unit, and two registers kept apart from their twins) moved or
+copied logic for the stage slack band and leave every port cycle-exact.
+A later change to `rtl/` needs a reason from a report, a review finding
+or a failing test.
 
-Closed: sign-off on the fixed outline, latency, fanout, SLVT share,
-utilization, scan (every flop but the four synchronizer stages on a
-chain, shifted with SDF delays at SS and FF), hold buffers cut from 5,723
-to 1,519, and the surviving mutants each tested or argued
-(`runs/mutants.rst`).
+A release is signed off only when the sign-off command gives SIGNOFF
+PASS and every record of the project's own passes too. Neither release
+1.0 nor release 1.1 is signed off: the sign-off command passes on both,
+and the stage slack band record fails on both.
 
 Open, and listed in `signoff/pending`:
 
 - The stage slack band, which the sign-off command does not measure,
-  misses its 150 ps: 39.1 ps (`bl_s0`) to 283.0 ps (`er_s11`), 243.9 ps in
-  `close-1` and 247.0 ps in `release-1`, after three RTL attempts (`runs/band_1.rst` to `band_3.rst`). The low
-  end is the decay loop's word-0 basis step and the two squarers, the high
-  end the copy and tag stages, whose worst path is the scan-mode reset
-  tree.
+  misses its 150 ps. In run `release-1.1`, timed in mode `func` on the
+  sign-off extraction, the arithmetic stages span 84.3 ps (`er_s8`) to
+  295.4 ps (`lane_s0`), 211.1 ps, against 247.2 ps in `release-1`
+  (`runs/band_4.rst`, `runs/release_1_1.rst`). The floor is the erasure
+  unit's error rounding behind its copy of the equalizer output, with
+  70 ps of clock skew, and the top is the broadcast of the point to the
+  lanes, a copy path inside an arithmetic stage.
+- The starting utilization is 57.01% on the fixed outline, planned 56%
+  within one point.
 
 Not signed off as exact figures: every path through the SRAMs rests on
-their typical-only timing view, and hold at the SRAM write data is
-+0.3 ps at FF on that view.
+their typical-only timing view.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 321db03. Run `release-1` rebuilt it from a clean
-clone and ran the three release commands (`runs/release_1.rst`):
+Release 1.1 is the commit tagged `v1.1`. Run `release-1.1` built it from
+a clean clone, with the band swap stages after placement and after the
+tree, and ran the release commands (`runs/release_1_1.rst`):
 
 | Command | Result |
 |---|---|
-| `make signoff` | SIGNOFF PASS, 28 checks, record compared; every own record passes but the band, so the target exits non-zero |
-| `HANDOFF_RUN=release-1 make handoff` | 21 views and the manifest (section Hand-off views) |
-| `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 28 checks |
-
-Release 1.0 is not signed off. The sign-off command passes on it, but
-the block is signed off only when the command passes and every record of
-the project's own passes too, and the stage slack band record fails. Its
-SRAM paths also rest on a typical-only view (above).
+| `signoff run signoff/hawkbit_tac.toml --record`, then `make records` | SIGNOFF PASS, 27 checks, `runs/signoff.csv` renewed; every own record passes but the band and the floorplan check's open utilization item |
+| `HANDOFF_RUN=release-1.1 make handoff` | the views and the manifest (section Hand-off views) |
+| `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 29 checks, lock and record compared |
 
 The table gives each target of the specification against the figure of
-run `release-1`, unless another source is named (see `runs/runs.rst`).
+run `release-1.1`, unless another source is named (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Four passes of a full window | at most 8,800 cycles | 8,484 | bench `test=workload` |
 | Correction latency | at most 18 cycles | 14 | bench `test=workload` |
-| Setup and hold, func and shift, SS/TT/FF | not negative | setup +19.6 ps (func SS), hold +0.3 ps (FF, SRAM write data) | `release-1` sign-off |
-| Static IR drop | at most 2% | 1.35% at 57.2 mW | `release-1` sign-off |
-| DRC beyond a stock block's rules | none | 0 (31,111 markers in stock rules) | `release-1` sign-off |
-| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `release-1` sign-off |
-| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 103,564 after synthesis (LANES = 4) | `release-1` |
-| Starting utilization | 56% on a 3:2 core | 56.5% on the fixed core of 203.31 x 135.54 um; 58.5% routed | `release-1` records |
-| Stage slack band | 150 ps | 39.2 ps (`bl_s0`) to 286.2 ps (`er_s11`), 247.0 ps, not met | `release-1` records |
-| Datapath register fanout | at most 24 loads | 18 | `release-1` records |
-| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `release-1` records |
-| Clock trees | csr_clk matched to clk | clk 320 ps mean at SS, 57 ps spread; csr_clk +27 ps | `release-1` records |
-| Hold buffers | at the cause | 1,519 (110.7 um2), 5,723 in `final-1` | `release-1` records |
-| Scan | 16 chains of about 500 flops | 15 of 559 or 560 on clk, 1 of 452 on csr_clk; 8,850 of 8,854 flops | `release-1` records |
-| No control output unknown after reset | four-state simulation | passes | `release-1` records |
-| Coverage | 90% of lines and branches | 99.9% lines, 98.8% branches | sign-off, CI |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control | sign-off, CI |
+| Setup and hold, func and shift, SS/TT/FF | not negative | setup +16.1 ps (func SS), hold +2.5 ps (FF, `cap_tdata[8]`) | `release-1.1` sign-off |
+| Static IR drop | at most 2% | 1.38% at 57.8 mW | `release-1.1` sign-off |
+| DRC beyond a stock block's rules | none | 0 (30,366 markers in stock rules) | `release-1.1` sign-off |
+| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `release-1.1` sign-off |
+| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 104,460 after synthesis (LANES = 4) | `release-1.1` |
+| Starting utilization | 56% on a 3:2 core | 57.0% on the fixed core of 203.31 x 135.54 um, not met; 59.1% routed | `release-1.1` records |
+| Stage slack band | 150 ps | 84.3 ps (`er_s8`) to 295.4 ps (`lane_s0`), 211.1 ps, not met | `release-1.1` records |
+| Datapath register fanout | at most 24 loads | 21 | `release-1.1` records |
+| SLVT share | at most 25% of cells | 0.1% (51 of 72,514) | `release-1.1` records |
+| Clock trees | csr_clk matched to clk | clk 344 ps mean at SS, 47 ps spread; csr_clk +19 ps | `release-1.1` records |
+| Hold buffers | at the cause | 1,702 (124.1 um2) | `release-1.1` records |
+| Scan, four-state reset | 16 chains, no control output unknown | SCAN_RESULT | `release-1.1` records |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | sign-off, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 in control | sign-off, CI |
+
+## Release 1.0
+
+Release 1.0 is commit 321db03 (tag `v1.0`, record in
+`runs/release_1.rst`). Its sign-off runs passed, with setup +19.6 ps at
+SS and hold +0.3 ps at FF on the SRAM write data, and its band record
+failed at 39.2 ps (`bl_s0`) to 286.4 ps (`er_s13`) in mode `func`. It is
+not signed off.
 
 ## Running
 
@@ -97,7 +102,7 @@ The project's test command is
 which installs what it needs and runs `make ci`: the sign-off command's
 lock, design, bench, coverage and mutant checks, the model's own checks,
 and the flow through global placement with the floorplan, constraint and
-early sign-off checks. A run from a clean clone took about 19 minutes.
+early sign-off checks, and the lane reset unit test. A run from a clean clone took about 23 minutes.
 
 `make signoff` builds every stage from the committed files into
 `build/hawkbit_tac/` (synthesis, floorplan, placement, clock tree, global
@@ -109,11 +114,15 @@ shift through every chain, the same shift with SDF delays at SS and FF,
 and a four-state reset simulation. The target fails when either fails,
 as it does now on the band record. Single stages run with `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` and `final`; a stage is redone
-when the content of its inputs changes. The stages of close-1 took 75
-minutes on eight threads (46 of them in detailed routing, at 24.5 GB), the
-sign-off command about 12 minutes and the records about 35, most of it
-the SDF shift. Unit testbenches of single modules are in `tests/unit/`
-and are run by hand (their scripts there say how).
+when the content of its inputs changes. `place` and `cts` end with the
+band swap (`flow/scripts/band_vt.tcl`), and fill after detailed routing
+has a key of its own. The stages of release-1.1 took about 80 minutes on
+seven threads (50 of them in detailed routing), the sign-off command
+about 13 minutes and the records about 35, most of it the SDF shift.
+`make band BAND_STAGE=5_1_grt` records the band on any stage's database.
+The lane reset unit test runs in CI (`make ci-unit`); the other unit
+testbenches in `tests/unit/` are run by hand (their scripts there say
+how).
 
 ## Hand-off views
 
