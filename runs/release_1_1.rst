@@ -196,7 +196,9 @@ records`` was run again:
    HOLD PASS: 1702 hold buffers classified
    SCAN CENSUS PASSED  9057 registers, 9053 on chains, 4 off with reasons
    SCAN FLUSH PASSED  16 chains, 1245 clk cycles
-RECORD_LINES
+   SCAN SDF PASSED  SS 16 chains in 1296 s, FF 16 chains in 1405 s
+   XPROP PASSED  13 outputs, 845 samples, 64 reads
+   records: failed: band
 
 ``make handoff`` wrote 21 views and the manifest from the database that
 sign-off judged. The manifest notes the tree as not clean, for the files

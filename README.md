@@ -59,7 +59,7 @@ tree, and ran the release commands (`runs/release_1_1.rst`):
 
 | Command | Result |
 |---|---|
-| `signoff run signoff/hawkbit_tac.toml --record`, then `make records` | SIGNOFF PASS, 27 checks, `runs/signoff.csv` renewed; every own record passes but the band and the floorplan check's open utilization item |
+| `signoff run signoff/hawkbit_tac.toml --record`, then `make records` | SIGNOFF PASS, 27 checks, `runs/signoff.csv` renewed; every own record passes but the band, and the floorplan check keeps the utilization item open |
 | `HANDOFF_RUN=release-1.1 make handoff` | the views and the manifest (section Hand-off views) |
 | `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 29 checks, lock and record compared |
 
@@ -81,7 +81,7 @@ run `release-1.1`, unless another source is named (see `runs/runs.rst`).
 | SLVT share | at most 25% of cells | 0.1% (51 of 72,514) | `release-1.1` records |
 | Clock trees | csr_clk matched to clk | clk 344 ps mean at SS, 47 ps spread; csr_clk +19 ps | `release-1.1` records |
 | Hold buffers | at the cause | 1,702 (124.1 um2) | `release-1.1` records |
-| Scan, four-state reset | 16 chains, no control output unknown | SCAN_RESULT | `release-1.1` records |
+| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | `release-1.1` records |
 | Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 in control | sign-off, CI |
 
