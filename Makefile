@@ -4,7 +4,9 @@
 
 DESIGN    := hawkbit_tac
 BUILD     ?= build/$(DESIGN)
-NUM_CORES ?= 8
+# Releases run at this thread count, which enters the placement and
+# routing results, so a build repeats them only at the same count.
+NUM_CORES ?= 7
 PYTHON    ?= python3
 
 ifeq ($(FLOW_HOME),)

@@ -42,7 +42,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # overridden. DFFHQx4 has no scan twin, and every flop must become an
 # SDFH. The platform adds SL fill and decap for the extra flavour, but
 # SLVT is there for the band swap alone, so fill stays RVT and LVT.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+# The platform also keeps the fractional drives (xp33 to xp67, x1p5)
+# out, and with them every three-input and complex gate (NAND3, AOI211,
+# MAJ and the HB hold cells exist only as xp). Release 1.1 missed its
+# starting utilization by a point with that list, so they are used.
+override export DONT_USE_CELLS = SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 override export FILL_CELLS     = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                    DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                    DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
