@@ -35,7 +35,8 @@ all: place
 # and never for a new date alone.
 RTL_FILES           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_FILES         := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(RTL_FILES))
-VT_INPUTS           := flow/scripts/band_vt.tcl scripts/band_stages.tcl constraints/func.sdc
+VT_INPUTS           := flow/scripts/band_vt.tcl scripts/band_stages.tcl constraints/func.sdc \
+                       flow/scripts/recover.tcl
 SYNTH_INPUTS        := $(SYNTH_FILES) constraints/$(DESIGN).sdc flow/config.mk \
                        flow/scripts/synth_keep.tcl
 FLOORPLAN_INPUTS    := flow/scripts/floorplan_area.tcl flow/scripts/scan_replace.tcl \
@@ -75,18 +76,25 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/global_place.key
 band_vt = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/band_vt.tcl RUN_LOG_NAME_STEM=$(2) TAC_VT_STAGE=$(3) \
           TAC_VT_INPUT=$(abspath $(RESULTS))/$(1).odb TAC_VT_OUTPUT=$(abspath $(RESULTS))/$(2).odb
 
+# Recovery follows the swap in a session of its own and writes the
+# stage's last database.
+recover = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/recover.tcl RUN_LOG_NAME_STEM=$(2) TAC_RECOVER_STAGE=$(3) \
+          TAC_RECOVER_INPUT=$(abspath $(RESULTS))/$(1).odb TAC_RECOVER_OUTPUT=$(abspath $(RESULTS))/$(2).odb
+
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(KEYS)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp
 	$(call band_vt,3_5_place_dp,3_6_place_vt,place)
-	cp $(RESULTS)/3_6_place_vt.odb $(RESULTS)/3_place.odb
+	$(call recover,3_6_place_vt,3_7_place_recover,place)
+	cp $(RESULTS)/3_7_place_recover.odb $(RESULTS)/3_place.odb
 	$(ORFS) do-3_place.sdc
 
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 	$(ORFS) do-4_1_cts
 	$(call band_vt,4_1_cts,4_2_cts_vt,cts)
-	cp $(RESULTS)/4_2_cts_vt.odb $(RESULTS)/4_cts.odb
+	$(call recover,4_2_cts_vt,4_3_cts_recover,cts)
+	cp $(RESULTS)/4_3_cts_recover.odb $(RESULTS)/4_cts.odb
 
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/grt.key

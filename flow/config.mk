@@ -42,11 +42,21 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # overridden. DFFHQx4 has no scan twin, and every flop must become an
 # SDFH. The platform adds SL fill and decap for the extra flavour, but
 # SLVT is there for the band swap alone, so fill stays RVT and LVT.
-# The platform also keeps the fractional drives (xp33 to xp67, x1p5)
-# out, and with them every three-input and complex gate (NAND3, AOI211,
-# MAJ and the HB hold cells exist only as xp). Release 1.1 missed its
-# starting utilization by a point with that list, so they are used.
-override export DONT_USE_CELLS = SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+#
+# The platform keeps every fractional drive (xp33 to xp67, x1p5) out to
+# ease congestion, and with them the functions that exist in no other
+# drive (three- and four-input AOI and OAI, MAJI, HA, NAND4), which ABC
+# then builds from two or three simpler cells. Those functions are used
+# here. The fractional drives of functions that have a full drive stay
+# out, as do the HB delay cells, which ABC would take for buffers.
+override export DONT_USE_CELLS = SDF* ICG* DFFHQx4* *_ASAP7_75t_SL HB*_ASAP7* \
+                                 INVxp33_ASAP7* INVxp67_ASAP7* \
+                                 NAND2xp33_ASAP7* NAND2xp5_ASAP7* NAND2xp67_ASAP7* NAND2x1p5_ASAP7* \
+                                 NOR2xp33_ASAP7* NOR2xp67_ASAP7* NOR2x1p5_ASAP7* \
+                                 NAND3xp33_ASAP7* NOR3xp33_ASAP7* \
+                                 AOI21xp33_ASAP7* AOI21xp5_ASAP7* OAI21xp33_ASAP7* OAI21xp5_ASAP7* \
+                                 AOI22xp33_ASAP7* AOI22xp5_ASAP7* OAI22xp33_ASAP7* OAI22xp5_ASAP7* \
+                                 AOI211xp5_ASAP7* AOI221xp5_ASAP7* XOR2xp5_ASAP7* XNOR2xp5_ASAP7*
 override export FILL_CELLS     = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                    DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                    DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
@@ -116,6 +126,12 @@ export TAC_PLACE_SETUP_MARGIN        = 30
 # the specification.
 export TAC_PLACE_BAND_FLOOR          ?= 120
 export TAC_SLVT_CAP                  ?= 20
+
+# Recovery after the swap (recover.tcl): cells on paths with more than
+# the floor go back to RVT and smaller drives. Before the tree the floor
+# is kept high, because propagated clocks take 25 to 100 ps from a
+# stage's slack.
+export TAC_PLACE_RECOVER_FLOOR       ?= 200
 
 # ----------------------------------------------------------------------
 # Clock tree and later stages

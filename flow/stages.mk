@@ -35,6 +35,10 @@ export TAC_VT_TOP_ALLOWED          ?= *xp*_ASAP7*
 # alike, so no cell of it lies in the cones of er_s13 alone.
 export TAC_VT_TOP_CONE             ?= whole
 
+# Recovery after the tree keeps every recovered path 10 ps above the
+# band swap's floor, so it never takes back what the swap gave.
+export TAC_CTS_RECOVER_FLOOR       ?= 150
+
 # Hold margins cover the gap between the estimate at global route and the
 # extracted FF timing of run final-1. That gap was at most 10.9 ps at the
 # register data inputs and 6 ps on scan links within a clock leaf. Scan
