@@ -151,7 +151,9 @@ vt-setup:
 	done
 	@echo "VT PASS: SLVT loaded for the band swap only"
 
-# The band on any stage's database: make band BAND_STAGE=5_1_grt
+# The band on any stage's database: BAND_STAGE=5_1_grt make band. The
+# stage is named in the environment, because a variable on make's
+# command line enters every stage key and would rebuild the layout.
 BAND_STAGE ?= 3_place
 band: $(RESULTS)/$(BAND_STAGE).odb
 	$(CHECK_ENV) RECORD_ODB=$(RESULTS)/$(BAND_STAGE).odb openroad -threads $(NUM_CORES) -no_init -exit scripts/band_record.tcl

@@ -13,6 +13,7 @@
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export TAC_SRAM_CLOCK_LEVELS  = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl

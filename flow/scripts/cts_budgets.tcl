@@ -64,9 +64,13 @@ if {![info exists ::tac_sram_clock_pins] || [llength $::tac_sram_clock_pins] != 
     error "cts_budgets: the SRAM clock pins were not recorded before the tree (cts_prepare.tcl)"
 }
 
-# Each SRAM gets a clock buffer of its own beside its pin, fed from the
-# net one level above the nearest register leaf. Hung on the leaf itself,
-# the SRAM pin and the leaf's registers saw up to 187 ps of slew.
+# Each SRAM gets a clock buffer of its own beside its pin, fed from a
+# net TAC_SRAM_CLOCK_LEVELS above the nearest register leaf. Hung on the
+# leaf itself, the SRAM pin and the leaf's registers saw up to 187 ps of
+# slew. Fed from one level above, the SRAM clock came 16 to 26 ps after
+# the registers that write it (FF, release-1.1 at global route), and its
+# 50 ps hold took 811 of the 1,702 hold buffers. Two levels above, it
+# comes one buffer stage earlier.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set leaf_cache {}
 set count 0
@@ -93,6 +97,9 @@ foreach entry $::tac_sram_clock_pins {
         }
     }
     set feed [::tac_input_net $best]
+    for {set level 1} {$level < $::env(TAC_SRAM_CLOCK_LEVELS)} {incr level} {
+        set feed [::tac_input_net $feed]
+    }
 
     set buffer [odb::dbInst_create $block $sram_buffer sram_clk_buffer_$count]
     set clock_net [odb::dbNet_create $block sram_clk_net_$count]
@@ -102,8 +109,8 @@ foreach entry $::tac_sram_clock_pins {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $clock_net
     $iterm connect $clock_net
-    puts [format "cts_budgets: %s/clk buffered from %s, above leaf %s %.1f um away" \
-              $inst_name [$feed getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    puts [format "cts_budgets: %s/clk buffered from %s, %d levels above leaf %s %.1f um away" \
+              $inst_name [$feed getName] $::env(TAC_SRAM_CLOCK_LEVELS) [$best getName] [expr {$best_distance / 1000.0}]]
     incr count
 }
 

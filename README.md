@@ -119,7 +119,7 @@ band swap (`flow/scripts/band_vt.tcl`), and fill after detailed routing
 has a key of its own. The stages of release-1.1 took about 80 minutes on
 seven threads (50 of them in detailed routing), the sign-off command
 about 13 minutes and the records about 35, most of it the SDF shift.
-`make band BAND_STAGE=5_1_grt` records the band on any stage's database.
+`BAND_STAGE=5_1_grt make band` records the band on any stage's database.
 The lane reset unit test runs in CI (`make ci-unit`); the other unit
 testbenches in `tests/unit/` are run by hand (their scripts there say
 how).
