@@ -127,7 +127,8 @@ proc hold_margin {kind pin} {
   return [setting HOLD_SLACK_MARGIN]
 }
 
-proc hold_endpoints {} {
+# Register data pins, SRAM inputs and output ports, for setup and hold
+proc endpoints {} {
   set endpoints {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
     if {![get_property $pin is_clock]} {
@@ -170,9 +171,13 @@ proc worst_hold {endpoints slacks} {
 lassign [census] cells_before area_before flavours_before
 set leakage_before [leakage]
 set setup_before   [worst_setup]
+set data_pins      [endpoints]
+set setup_slack_before {}
+dict for {name entry} $data_pins {
+  dict set setup_slack_before $name [get_property [lindex $entry 1] slack_max]
+}
 if {$tree_built} {
-  set hold_pins   [hold_endpoints]
-  set hold_before [hold_slacks $hold_pins]
+  set hold_before [hold_slacks $data_pins]
 }
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -244,34 +249,17 @@ proc restore {inst} {
   }
 }
 
-# A moved cell whose paths fell below the floor, on a new estimate, gets
-# its master back, until none is left short.
-set setup_undone 0
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set short {}
-  dict for {name inst} [changed_cells] {
-    if {[cell_slack $inst] < $floor} {
-      lappend short $inst
+# Moved cells in the fan-in of the given endpoints, and moved cells that
+# load a net of that fan-in, since a new input pin changes its driver's
+# delay.
+proc changed_fanin {ends changed} {
+  set nets {}
+  foreach {kind pin} $ends {
+    if {$kind eq "port"} {
+      lappend nets [[$::block findBTerm [get_full_name $pin]] getNet]
+    } else {
+      lappend nets [[sta::sta_to_db_pin $pin] getNet]
     }
-  }
-  if {![llength $short]} {
-    break
-  }
-  foreach inst $short {
-    restore $inst
-  }
-  incr setup_undone [llength $short]
-  estimate_parasitics -placement
-  puts "recover: setup pass $pass, [llength $short] cells below the floor set back"
-}
-
-# Moved cells in the fan-in of a hold endpoint that fell below its
-# margin, and lower than it was, get their masters back.
-proc changed_fanin {kind pin changed} {
-  if {$kind eq "port"} {
-    set nets [list [[$::block findBTerm [get_full_name $pin]] getNet]]
-  } else {
-    set nets [list [[sta::sta_to_db_pin $pin] getNet]]
   }
   set found {}
   set seen {}
@@ -282,14 +270,11 @@ proc changed_fanin {kind pin changed} {
     }
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
       if {[dict exists $changed [$inst getName]]} {
         dict set found [$inst getName] $inst
       }
-      if {[is_sequential [$inst getMaster]]} {
+      if {![$iterm isOutputSignal] || [is_sequential [$inst getMaster]]} {
         continue
       }
       foreach input [$inst getITerms] {
@@ -299,25 +284,60 @@ proc changed_fanin {kind pin changed} {
       }
     }
   }
-  dict values $found
+  return $found
+}
+
+# On a new estimate, a moved cell whose paths fell below the floor gets
+# its master back, and so does every moved cell in the fan-in of an
+# endpoint below the floor that lost more than the tolerance, which
+# covers the noise of a new estimate.
+set tolerance 1.0
+set setup_undone 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set changed [changed_cells]
+  set undo {}
+  dict for {name inst} $changed {
+    if {[cell_slack $inst] < $floor} {
+      dict set undo $name $inst
+    }
+  }
+  set ends {}
+  dict for {name entry} $data_pins {
+    lassign $entry kind pin
+    set slack [get_property $pin slack_max]
+    set before [dict get $setup_slack_before $name]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $floor || $before eq "" || $before eq "INF"
+        || $slack >= $before - $tolerance} {
+      continue
+    }
+    lappend ends $kind $pin
+  }
+  set undo [dict merge $undo [changed_fanin $ends $changed]]
+  if {![dict size $undo]} {
+    break
+  }
+  foreach inst [dict values $undo] {
+    restore $inst
+  }
+  incr setup_undone [dict size $undo]
+  estimate_parasitics -placement
+  puts "recover: setup pass $pass, [dict size $undo] cells set back"
 }
 
 set hold_undone 0
 if {$tree_built} {
   for {set pass 1} {$pass <= 10} {incr pass} {
-    set changed [changed_cells]
-    set undo {}
-    dict for {name entry} $hold_pins {
+    set ends {}
+    dict for {name entry} $data_pins {
       lassign $entry kind pin
       set slack [get_property $pin slack_min]
       set before [dict get $hold_before $name]
       if {$slack eq "" || $slack eq "INF" || $slack >= $before - 0.05 || $slack >= [hold_margin $kind $pin]} {
         continue
       }
-      foreach inst [changed_fanin $kind $pin $changed] {
-        dict set undo [$inst getName] $inst
-      }
+      lappend ends $kind $pin
     }
+    set undo [changed_fanin $ends [changed_cells]]
     if {![dict size $undo]} {
       break
     }
@@ -365,13 +385,13 @@ puts [format "%-20s %.1f to %.1f um2" "cell area" $area_before $area_after]
 puts [format "%-20s %.3f to %.3f uW" "leakage at TT" [expr {$leakage_before * 1e6}] [expr {$leakage_after * 1e6}]]
 puts [format "%-20s %.1f to %.1f ps" "worst setup at SS" $setup_before $setup_after]
 if {$tree_built} {
-  puts [format "%-20s %.1f to %.1f ps" "worst hold at FF" [worst_hold $hold_pins $hold_before] \
-          [worst_hold $hold_pins [hold_slacks $hold_pins]]]
+  puts [format "%-20s %.1f to %.1f ps" "worst hold at FF" [worst_hold $data_pins $hold_before] \
+          [worst_hold $data_pins [hold_slacks $data_pins]]]
 }
 
 # Recovery only slows paths that had more than the floor, so the worst
 # setup slack may not fall below the floor or its value on entry.
-if {$setup_after < min($floor, $setup_before) - 0.5} {
+if {$setup_after < min($floor, $setup_before) - $tolerance} {
   puts [format "recover: worst setup fell from %.1f to %.1f ps" $setup_before $setup_after]
   exit 1
 }
