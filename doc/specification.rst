@@ -488,7 +488,21 @@ baseline, erasure, residual and lane units for the stage slack band.
 The changes of release 1.1 gave each datapath unit its own copy of the
 core reset (section 2.2), built the word-0 basis step as a prefix tree,
 and gave the squarers and the equalizer their own launch copies (section
-6). All leave every port cycle-exact.
+6). All leave every port cycle-exact. Release 1.2 changed no RTL.
+
+Synthesis maps to RVT and LVT cells of every function of the kit. The
+platform's list of excluded cells also drops the fractional drives
+(xp33 to xp67, x1p5), and with them every function that exists in no
+other drive, such as the three- and four-input AOI and OAI gates, MAJI,
+HA and NAND4. Those functions are used. The fractional drives of
+functions that have a full drive, the HB delay cells and every SLVT cell
+stay excluded from synthesis, repair and the clock tree. SLVT is used
+only by the band swap stages after placement and after the clock tree.
+Each swap stage is followed by a recovery stage, which takes cells back
+to RVT and to smaller drives on paths whose setup slack at SS stays above
+a floor of 200 ps before the tree and 150 ps after it, and undoes any
+move that takes an endpoint under that floor or, after the tree, a hold
+endpoint at FF under its repair margin.
 
 .. include:: units/stages.rst
 
@@ -550,8 +564,10 @@ puts them among the other north pins (in run close-1 at x = 187.6 and
 sinks, and the SRAM clock pins join it after the tree is built. ``csr_clk``
 drives a small tree matched to the insertion delay of ``clk``. The two
 trees share no path. Each SRAM clock pin has a buffer of its own, fed from
-one level above the nearest register leaf, so that it sees the registers'
-insertion delay with a sharp edge. In run close-1 the mean register clock
+two levels above the nearest register leaf, so that it sees a sharp edge
+one buffer stage ahead of the registers that write it. This shortens the
+hold need of the paths into the SRAMs, whose hold time is 50 ps at every
+corner, and gives the read paths out of them the same time more. In run close-1 the mean register clock
 arrival at SS was 320 ps on ``clk`` and 348 ps on ``csr_clk``, with 57 ps of
 skew and 26.6 ps of clock slew at TT.
 

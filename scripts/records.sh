@@ -49,6 +49,9 @@ record vt          openroad -threads 2 -no_init -exit scripts/vt_record.tcl
 record utilization openroad -threads 2 -no_init -exit scripts/utilization_record.tcl
 record floorplan   openroad -threads 2 -no_init -exit scripts/check_floorplan.tcl
 record hold        openroad -threads 2 -no_init -exit scripts/hold_record.tcl
+record area_start  env RECORD_ODB="$FLOORPLAN_ODB" openroad -threads 2 -no_init -exit scripts/area_record.tcl
+record area_place  env RECORD_ODB="$PLACED_ODB" RECORD_SLACK=1 openroad -threads 2 -no_init -exit scripts/area_record.tcl
+record area        env RECORD_SKEW=1 SPEF_SLOW="$signoff_spef" openroad -threads 2 -no_init -exit scripts/area_record.tcl
 
 # Gate-level simulations of the final netlist. The SDF shift reads the
 # parasitics of the last sign-off run (SIGNOFF_DIR, by default its own
