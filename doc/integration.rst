@@ -487,3 +487,59 @@ The figures that moved are given in the following table.
 
 The Liberty views of release 1.1 need the SLVT Liberty of the kit beside
 the RVT and LVT sets at an SoC top that reads the netlist.
+
+Liberty views against the flat block
+------------------------------------
+
+``make handoff`` checks the func views at SS and FF against the flat
+block with ``scripts/handoff_compare.tcl``. A miss does not stop the
+hand-off, whose manifest carries the result, but fails it at the end
+unless ``signoff/pending`` lists it.
+The flat block is timed from the routed database with the sign-off SPEF
+and Liberty list of the corner. The view is timed alone, as the only
+instance of a wrapper whose ports connect straight to its pins. Both take
+the view SDC of the corner, which is the SoC SDC less its port drivers.
+The clocks are propagated, in the wrapper from its pins with no driver,
+because with ideal clocks STA takes the view's clock tree arcs off every
+arc. For every port the worst setup and hold slack of an input, and the
+worst slack of an output under its maximum and minimum output delay, are
+compared. The model writer leaves the SDC's derates out of the view, so
+both sides are timed without derates. The result is written to
+``liberty_compare.txt`` in the hand-off folder and named in the manifest.
+
+The view must give every port the flat block's slack within 5 ps, which
+is half the 10 ps hold uncertainty that the constraints leave at the
+pins. The input checks of the view are the flat block's own margins and
+agree to 0.01 ps. The maximum output delays on nets below 5 fF agree
+within 2.1 ps, the interpolation of the view's load tables. Ports that
+the block leaves unconnected (``csr_araddr[1:0]``, ``csr_awaddr[1:0]``)
+or ties off (``csr_bresp[0]``, ``csr_rresp[1:0]``) have no path on either
+side. The reset pins are listed without a verdict, because the view
+counts their 909 ps bound from the clock pin and so adds the clock
+insertion to it.
+
+The largest differences on the capture, detector and AXI4-Lite ports of
+the release 1.1 views are given in the following table, as the view's
+slack less the block's.
+
+.. table::
+
+   ========================== ========== ========== ================================================
+   Check                      SS (ps)    FF (ps)    Cause
+   ========================== ========== ========== ================================================
+   input setup and hold       0.00       0.00
+   output, maximum delay      +13.4      +17.9      output nets of 10 to 23 fF, whose wire delay
+                                                    and slew the view understates
+   output, minimum delay      +31.2      +13.1      one arc per output, its maximum delay
+   input checks, derated      +28.3      +16.8      no derates in the view, and a check arc is not
+                                                    derated by the SoC
+   ========================== ========== ========== ================================================
+
+The release 1.1 views therefore fail the check on the outputs. The first
+three rows are timed without derates. In the last row both sides take
+the sign-off derates, the view's delay arcs being derated like any other
+cell. An SoC that leaves the block's cell without derates sees the
+ports up to 57 ps optimistic at SS. Note that the func and shift views
+differ only at the reset pins, and elsewhere by less than 0.01 ps, so the
+library name (for example ``hawkbit_tac_func_FF``) tells the mode of a
+view. The check compares it with the file name.

@@ -76,7 +76,7 @@ step() {
     grep -v 'STA-1212' "$work/$name.log" | tail -n 5 >&2
     fail "$name failed, see $work/$name.log"
   fi
-  grep -E '^(handoff|arrival|worst|pins|abstract|netlists|hawkbit_tac)' "$work/$name.log" || true
+  grep -E '^(handoff|arrival|worst|pins|abstract|netlists|hawkbit_tac|compare)' "$work/$name.log" || true
 }
 
 export HANDOFF_ODB=$odb HANDOFF_OUT=$out HANDOFF_WORK=$work HANDOFF_ROOT=$root PYTHON=$python
@@ -127,6 +127,22 @@ for corner in "${corners[@]}"; do
 done
 
 # ----------------------------------------------------------------------
+# Liberty views against the flat block
+# ----------------------------------------------------------------------
+
+# A difference over the tolerance is a finding about the views: the
+# hand-off goes on, the manifest carries it, and the run fails at the
+# end unless signoff/pending lists it. A missing summary stops here.
+echo "== liberty_compare"
+liberty_status=0
+RESULTS_DIR=$results SIGNOFF_DIR=$signoff HANDOFF_DIR=$out FLOW_HOME=$FLOW_HOME THREADS=$threads \
+COMPARE_OUT=$out/liberty_compare.txt COMPARE_WORK=$work \
+  openroad -threads "$threads" -no_init -exit "$here/handoff_compare.tcl" > "$work/liberty_compare.log" 2>&1 \
+  || liberty_status=$?
+[[ -s $out/liberty_compare.txt ]] || fail "no Liberty comparison, see $work/liberty_compare.log"
+tail -n 1 "$out/liberty_compare.txt"
+
+# ----------------------------------------------------------------------
 # Stage slack record
 # ----------------------------------------------------------------------
 
@@ -148,3 +164,10 @@ band_status=0
   --odb "$odb" --signoff "$signoff" --project "$root" --tools "$tools_root" \
   || fail "manifest not written"
 echo "handoff: views in $out"
+if (( liberty_status )); then
+  if grep -q '^liberty ' "$root/signoff/pending"; then
+    echo "handoff: Liberty comparison open, listed in signoff/pending"
+  else
+    fail "the Liberty views differ from the flat block (liberty_compare.txt)"
+  fi
+fi

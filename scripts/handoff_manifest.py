@@ -65,6 +65,7 @@ def expected_views(design):
             views.append((f"{design}.{mode}.{corner}.sdc", "constraints", corner, mode))
     views.append(("exceptions.txt", "timing exceptions and reasons", "", "func, shift"))
     views.append(("band.txt", "stage slack record", "SS", "mode func"))
+    views.append(("liberty_compare.txt", "Liberty views against the flat block", "SS, FF", "func"))
     return views
 
 
@@ -112,6 +113,7 @@ def main():
     spef_sums = {sums[f"{args.design}.{corner}.spef"] for corner in CORNERS}
 
     band = (args.out / "band.txt").read_text().splitlines()[-1]
+    liberty = (args.out / "liberty_compare.txt").read_text().splitlines()[-1]
 
     # ------------------------------------------------------------------
     # Clock arrivals against sign-off's own figures
@@ -172,6 +174,7 @@ def main():
     text += [
         f"Written       {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
         f"Band          {band}",
+        f"Liberty       {liberty}",
         "",
         "Notes",
         "",
@@ -181,9 +184,11 @@ def main():
         "* Each timing model was written by an openroad run with its corner alone, from the routed",
         "  database with that SPEF and sign-off's Liberty list for the corner (its own",
         "  copies of the sequential libraries included), with the mode's SDC less",
-        "  set_driving_cell. Its arcs carry the block's derates (5% on cells and nets,",
-        "  10% on the SRAMs) and its clock insertion, and no port driver, so the SoC",
-        "  should not derate the block's cell again.",
+        "  set_driving_cell. Its arcs carry the clock insertion and no port driver.",
+        "  write_timing_model leaves the derates out (5% on cells and nets, 10% on the",
+        "  SRAMs), so the SoC derates the block's arcs as it derates its own cells.",
+        "* Each output has one arc, its latest, so the view's minimum output delay is",
+        "  its maximum. liberty_compare.txt sets each view against the flat block.",
         "* scan_en and scan_mode have no arcs in either model, because each mode holds",
         "  them by case analysis. The reset pins carry only the setup arc of their",
         "  one-period bound, and no hold arc (exceptions.txt).",
