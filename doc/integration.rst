@@ -467,25 +467,28 @@ inputs at the same thread count.
 
 The views of release 1.1 come from run release-1.1, whose netlist holds
 the band swap's SLVT cells (51 of 72,514) and one registered reset copy
-in each datapath unit. Pins, outline, straps and budgets are unchanged.
-The figures that moved are given in the following table.
+in each datapath unit. The views of release 1.2 come from run
+release-1.2, whose netlist also uses the kit's complex gates in
+fractional drives and whose SRAM clocks arrive about 10 ps before the
+mean register clock at SS. Pins, outline, straps and budgets are
+unchanged. The figures that moved are given in the following table.
 
 .. table::
 
-   ================================== ============== ===============
-   Figure                             close-1        release-1.1
-   ================================== ============== ===============
-   setup slack, func SS               +17.2 ps       +16.1 ps
-   hold slack, func FF                +0.3 ps        +2.5 ps
-   mean clk arrival at SS             320 ps         344 ps
-   csr_clk against clk at SS          +27 ps         +19 ps
-   power of one instance (workload)   57.2 mW        57.8 mW
-   static IR drop                     1.35%          1.38%
-   utilization, start and routed      56.5%, 58.5%   57.0%, 59.1%
-   scan flops on clk chains           559 or 560     573 or 574
-   ================================== ============== ===============
+   ================================== ============== =============== ===============
+   Figure                             close-1        release-1.1     release-1.2
+   ================================== ============== =============== ===============
+   setup slack, func SS               +17.2 ps       +16.1 ps        +27.2 ps
+   hold slack, func FF                +0.3 ps        +2.5 ps         +5.3 ps
+   mean clk arrival at SS             320 ps         344 ps          342 ps
+   csr_clk against clk at SS          +27 ps         +19 ps          +29 ps
+   power of one instance (workload)   57.2 mW        57.8 mW         57.4 mW
+   static IR drop                     1.35%          1.38%           1.39%
+   utilization, start and routed      56.5%, 58.5%   57.0%, 59.1%    55.3%, 57.3%
+   scan flops on clk chains           559 or 560     573 or 574      573 or 574
+   ================================== ============== =============== ===============
 
-The Liberty views of release 1.1 need the SLVT Liberty of the kit beside
+The Liberty views of releases 1.1 and 1.2 need the SLVT Liberty of the kit beside
 the RVT and LVT sets at an SoC top that reads the netlist.
 
 Liberty views against the flat block
@@ -518,9 +521,8 @@ side. The reset pins are listed without a verdict, because the view
 counts their 909 ps bound from the clock pin and so adds the clock
 insertion to it.
 
-The largest differences on the capture, detector and AXI4-Lite ports of
-the release 1.1 views are given in the following table, as the view's
-slack less the block's.
+The largest differences of the release 1.2 views (run release-1.2) are
+given in the following table, as the view's slack less the block's.
 
 .. table::
 
@@ -528,18 +530,21 @@ slack less the block's.
    Check                      SS (ps)    FF (ps)    Cause
    ========================== ========== ========== ================================================
    input setup and hold       0.00       0.00
-   output, maximum delay      +13.4      +17.9      output nets of 10 to 23 fF, whose wire delay
+   output, maximum delay      +8.6       +13.6      output nets of 10 to 23 fF, whose wire delay
                                                     and slew the view understates
-   output, minimum delay      +31.2      +13.1      one arc per output, its maximum delay
-   input checks, derated      +28.3      +16.8      no derates in the view, and a check arc is not
-                                                    derated by the SoC
+   output, minimum delay      +32.6      +18.9      one arc per output, its maximum delay
    ========================== ========== ========== ================================================
 
-The release 1.1 views therefore fail the check on the outputs. The first
-three rows are timed without derates. In the last row both sides take
-the sign-off derates, the view's delay arcs being derated like any other
-cell. An SoC that leaves the block's cell without derates sees the
-ports up to 57 ps optimistic at SS. Note that the func and shift views
-differ only at the reset pins, and elsewhere by less than 0.01 ps, so the
-library name (for example ``hawkbit_tac_func_FF``) tells the mode of a
-view. The check compares it with the file name.
+The views therefore fail the check on the outputs, and the item is open
+in ``signoff/pending``. The table is timed without derates. On release
+1.1's views, with the sign-off derates on both sides, the input checks
+of the view came out 28.3 ps (SS) and 16.8 ps (FF) optimistic, because
+the SoC derates the view's delay arcs but not its check arcs, and an SoC
+that leaves the block's cell without derates saw the ports up to 57 ps
+optimistic at SS. Until the views carry early and late output arcs and
+derated checks, the SoC should time the block's ports from the netlist
+and SPEF of the hand-off, or add these differences to its own margins.
+Note that the func and shift views differ only at the reset pins, and
+elsewhere by less than 0.01 ps, so the library name (for example
+``hawkbit_tac_func_FF``) tells the mode of a view. The check compares it
+with the file name.

@@ -93,6 +93,15 @@ placed and clock-tree databases of that run.
    * - ``flow/scripts/band_vt.tcl``, fast-corner check
      - ``FAST_LIB_FILES`` set to the SS Liberty
      - the stage stops with a failure, since the fast corner gives no FF delays
+   * - ``flow/scripts/recover.tcl``, setup check
+     - the first placement of run release-1.2, before the fan-in rule (moves that slowed other paths through their input pins)
+     - "recover: worst setup fell from 32.9 to 24.5 ps", exit 1, and the placement stopped
+   * - ``scripts/area_record.tcl``
+     - missing database; a database without a block; ``RECORD_SLACK=1`` on the floorplan; ``RECORD_SKEW=1`` on a placement without a tree
+     - AREA FAIL ("cannot read", "holds no block", "67040 instances of 2_floorplan.odb are not placed", "3_place.odb holds no clock tree"), exit 1
+   * - ``scripts/handoff_compare.tcl`` (release-1.1 hand-off)
+     - the SS view given as the FF view; the shift FF view as the func FF view; the LEF missing; ``csr_irq`` taken out of the view; a sign-off script without its Liberty list
+     - FAIL ("view hawkbit_tac.func.FF.lib holds library hawkbit_tac_func_SS", 24 findings; "holds library hawkbit_tac_shift_FF"; "missing input"; "the view lacks 1 LEF pins, first csr_irq"; "no Liberty list"), exit 1
 
 The chain census and the SDF-annotated shift were shown on the files of
 run final-1. The zero-delay run shows why the clock arrival is checked,

@@ -38,6 +38,11 @@ estimates.
    release-1   4       sign-off       0.0        0         +0.3        0          0         16,029         release 1.0; setup +19.6 ps; release_1.rst
    rel-1.1a    4       fill (stopped) n/a        n/a       n/a         not read   not run   n/a            eda7620; fill DPL-0050; release_1_1.rst
    release-1.1 4       sign-off       0.0        0         +2.5        0          0         16,183         release 1.1; band 211.1 ps; release_1_1.rst
+   rel-1.1r    4       sign-off       0.0        0         +2.5        0          0         16,183         v1.1 rebuilt; equal figures; release_1_2.rst
+   lib-1       4       placement      +37.3      0         not run     not run    not run   14,654         every xp drive; start 52.27%; release_1_2.rst
+   lib-2       4       floorplan      n/a        n/a       n/a         n/a        n/a       15,240         complex xp gates only; start 55.30%
+   cts-1       4       global route   +1.1       0         +12.0       0          not run   n/a            SRAM clock raised; 1,147 hold buffers
+   release-1.2 4       sign-off       0.0        0         +5.3        0          0         15,692         release 1.2; band 189.5 ps; release_1_2.rst
    =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
@@ -71,3 +76,11 @@ Run rel-1.1a was a clean clone of commit eda7620 with the band swap
 stages, routed and stopped at fill (DPL-0050). Run release-1.1 is the
 clean clone of the release, whose record ``release_1_1.rst`` gives the
 band by stage against release-1.
+
+Run rel-1.1r rebuilt tag ``v1.1`` from a clean clone at NUM_CORES = 7
+and gave release-1.1's sign-off figures exactly. Runs lib-1 and lib-2
+tried two cell lists from synthesis (lib-2 by ORFS alone, to the
+floorplan), and run cts-1 took rel-1.1r's placed database through the
+clock tree and global route with the SRAM clock buffers fed one level
+higher. All four are recorded in ``release_1_2.rst``, whose run
+release-1.2 is the clean clone of the release.

@@ -14,7 +14,7 @@ more SRAMs. Control and configuration sit behind AXI4-Lite.
 
 ![routed block](runs/route.png)
 
-The picture is the routed design of run `release-1.1` drawn from its GDS (M2
+The picture is the routed design of run `release-1.2` drawn from its GDS (M2
 blue, M3 green, M4 yellow, M5 orange, M6 violet, M7 cyan, the M9 supply
 straps red), made by `scripts/gds_picture.py`. The routed metal density of
 each layer of run `close-1` is in `runs/density.png`
@@ -27,63 +27,81 @@ release 1.1 (a registered core reset in each datapath unit, the word-0
 basis step as a prefix tree, launch copies for the squarers and the
 erasure unit, and two registers kept apart from their twins) moved or
 copied logic for the stage slack band and leave every port cycle-exact.
-A later change to `rtl/` needs a reason from a report, a review finding
-or a failing test.
+Release 1.2 changed no RTL. A later change to `rtl/` needs a reason from
+a report, a review finding or a failing test.
 
 A release is signed off only when the sign-off command gives SIGNOFF
-PASS and every record of the project's own passes too. Neither release
-1.0 nor release 1.1 is signed off: the sign-off command passes on both,
-and the stage slack band record fails on both.
+PASS and every record of the project's own passes too. No release is
+signed off yet: the sign-off command passes on releases 1.0 to 1.2, and
+the stage slack band record fails on all three.
 
 Open, and listed in `signoff/pending`:
 
 - The stage slack band, which the sign-off command does not measure,
-  misses its 150 ps. In run `release-1.1`, timed in mode `func` on the
-  sign-off extraction, the arithmetic stages span 84.3 ps (`er_s8`) to
-  295.4 ps (`lane_s0`), 211.1 ps, against 247.2 ps in `release-1`
-  (`runs/band_4.rst`, `runs/release_1_1.rst`). The floor is the erasure
-  unit's error rounding behind its copy of the equalizer output, with
-  70 ps of clock skew, and the top is the broadcast of the point to the
-  lanes, a copy path inside an arithmetic stage.
-- The starting utilization is 57.01% on the fixed outline, planned 56%
-  within one point.
+  misses its 150 ps. In run `release-1.2`, timed in mode `func` on the
+  sign-off extraction, the arithmetic stages span 78.1 ps (`er_s8`) to
+  267.6 ps (`sl_s8`), 189.5 ps, against 211.1 ps in `release-1.1` and
+  247.2 ps in `release-1` (`runs/release_1_2.rst`). Without `er_s8`, the
+  erasure unit's error rounding, the other stages span 147.9 ps.
+- The hand-off Liberty views agree with the flat block on every input
+  check, but 13 output checks at SS and FF differ by up to 32.6 ps
+  against a 5 ps tolerance, since the model writer gives each output one
+  arc, its latest. `make handoff` keeps the item open while it is listed
+  (`doc/integration.rst`, section on the views against the flat block).
 
 Not signed off as exact figures: every path through the SRAMs rests on
 their typical-only timing view.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `v1.1`. Run `release-1.1` built it from
-a clean clone, with the band swap stages after placement and after the
-tree, and ran the release commands (`runs/release_1_1.rst`):
+Release 1.2 is the commit tagged `v1.2`. It recovers area and leakage
+with the same RTL: synthesis may use the kit's complex gates that exist
+only in fractional drives, recovery stages after placement and after the
+tree take cells back to RVT and smaller drives where the slack allows,
+and the SRAM clock buffers are fed one level higher in the tree, which
+removed a third of the hold buffers. Run `release-1.2` built it from a
+clean clone at NUM_CORES = 7 and ran the release commands
+(`runs/release_1_2.rst`):
 
 | Command | Result |
 |---|---|
-| `signoff run signoff/hawkbit_tac.toml --record`, then `make records` | SIGNOFF PASS, 27 checks, `runs/signoff.csv` renewed; every own record passes but the band, and the floorplan check keeps the utilization item open |
-| `HANDOFF_RUN=release-1.1 make handoff` | the views and the manifest (section Hand-off views) |
+| `make signoff` | SIGNOFF FAIL on the record alone (cell area, synthesized cells, wire length and excepted endpoints moved from release 1.1's record), 28 checks passed; every own record passes but the band |
+| `signoff run signoff/hawkbit_tac.toml --record` | SIGNOFF PASS, 28 checks, `runs/signoff.csv` renewed |
+| `signoff run signoff/hawkbit_tac.toml`, then `HANDOFF_RUN=release-1.2 make handoff` | SIGNOFF PASS, 29 checks; 22 views and the manifest from a clean tree, the Liberty comparison open (section Hand-off views) |
 | `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 29 checks, lock and record compared |
 
 The table gives each target of the specification against the figure of
-run `release-1.1`, unless another source is named (see `runs/runs.rst`).
+run `release-1.2`, unless another source is named (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Four passes of a full window | at most 8,800 cycles | 8,484 | bench `test=workload` |
 | Correction latency | at most 18 cycles | 14 | bench `test=workload` |
-| Setup and hold, func and shift, SS/TT/FF | not negative | setup +16.1 ps (func SS), hold +2.5 ps (FF, `cap_tdata[8]`) | `release-1.1` sign-off |
-| Static IR drop | at most 2% | 1.38% at 57.8 mW | `release-1.1` sign-off |
-| DRC beyond a stock block's rules | none | 0 (30,366 markers in stock rules) | `release-1.1` sign-off |
-| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `release-1.1` sign-off |
-| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 104,460 after synthesis (LANES = 4) | `release-1.1` |
-| Starting utilization | 56% on a 3:2 core | 57.0% on the fixed core of 203.31 x 135.54 um, not met; 59.1% routed | `release-1.1` records |
-| Stage slack band | 150 ps | 84.3 ps (`er_s8`) to 295.4 ps (`lane_s0`), 211.1 ps, not met | `release-1.1` records |
-| Datapath register fanout | at most 24 loads | 21 | `release-1.1` records |
-| SLVT share | at most 25% of cells | 0.1% (51 of 72,514) | `release-1.1` records |
-| Clock trees | csr_clk matched to clk | clk 344 ps mean at SS, 47 ps spread; csr_clk +19 ps | `release-1.1` records |
-| Hold buffers | at the cause | 1,702 (124.1 um2) | `release-1.1` records |
-| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | `release-1.1` records |
+| Setup and hold, func and shift, SS/TT/FF | not negative | setup +27.2 ps (func SS), hold +5.3 ps (FF) | `release-1.2` sign-off |
+| Static IR drop | at most 2% | 1.39% at 57.4 mW | `release-1.2` sign-off |
+| DRC beyond a stock block's rules | none | 0 (32,172 markers in stock rules) | `release-1.2` sign-off |
+| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `release-1.2` sign-off |
+| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 101,912 after synthesis (LANES = 4) | `release-1.2` |
+| Starting utilization | 56% on a 3:2 core | 55.3% on the fixed core of 203.31 x 135.54 um; 57.3% routed | `release-1.2` records |
+| Stage slack band | 150 ps | 78.1 ps (`er_s8`) to 267.6 ps (`sl_s8`), 189.5 ps, not met | `release-1.2` records |
+| Datapath register fanout | at most 24 loads | 19 | `release-1.2` records |
+| SLVT share | at most 25% of cells | 0.1% (98 of 69,313) | `release-1.2` records |
+| Clock trees | csr_clk matched to clk | clk 342 ps mean at SS, 47 ps spread; csr_clk +29 ps | `release-1.2` records |
+| Hold buffers | at the cause | 1,198 (87.3 um2), 1,702 in release 1.1 | `release-1.2` records |
+| Leakage at TT | recovered where slack allows | 1.0569 mW, 98% in the SRAM views; LVT 19.2% of cells | `release-1.2` sign-off and records |
+| Liberty views against the flat block | within the integration notes' tolerance | inputs within 0.01 ps; 13 output checks over 5 ps, up to 32.6 ps (one arc per output), open | `release-1.2` hand-off |
+| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | `release-1.2` records |
 | Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 in control | sign-off, CI |
+
+## Release 1.1
+
+Release 1.1 is commit 109a744 (tag `v1.1`, record in
+`runs/release_1_1.rst`). Its sign-off runs passed, with setup +16.1 ps
+at SS and hold +2.5 ps at FF, and its band record failed at 84.3 ps
+(`er_s8`) to 295.4 ps (`lane_s0`) in mode `func`, with a starting
+utilization of 57.01%. Rebuilt from a clean clone at NUM_CORES = 7 (run
+`rel-1.1r`), it gave the same sign-off figures. It is not signed off.
 
 ## Release 1.0
 
@@ -115,11 +133,16 @@ and a four-state reset simulation. The target fails when either fails,
 as it does now on the band record. Single stages run with `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` and `final`; a stage is redone
 when the content of its inputs changes. `place` and `cts` end with the
-band swap (`flow/scripts/band_vt.tcl`), and fill after detailed routing
-has a key of its own. The stages of release-1.1 took about 80 minutes on
+band swap (`flow/scripts/band_vt.tcl`) and the leakage and area recovery
+(`flow/scripts/recover.tcl`), and fill after detailed routing has a key
+of its own. The stages of release-1.1 took about 80 minutes on
 seven threads (50 of them in detailed routing), the sign-off command
 about 13 minutes and the records about 35, most of it the SDF shift.
 `BAND_STAGE=5_1_grt make band` records the band on any stage's database.
+Releases are built at NUM_CORES = 7, the Makefile's default. Placement
+and routing depend on the thread count, so a build at another count
+gives other figures, and a count named on make's command line enters the
+stage keys.
 The lane reset unit test runs in CI (`make ci-unit`); the other unit
 testbenches in `tests/unit/` are run by hand (their scripts there say
 how).
@@ -140,6 +163,7 @@ make's command line, which would enter the stage keys):
 | parasitics | `hawkbit_tac.{SS,TT,FF}.spef` (one set of RC rules, so the three are equal) |
 | constraints | `hawkbit_tac.{func,shift}.{SS,TT,FF}.sdc` with the mean clock arrivals as numbers, `exceptions.txt` |
 | stage slack record | `band.txt`, every pipeline stage at SS, arithmetic stages marked |
+| Liberty check | `liberty_compare.txt`, the func views at SS and FF against the flat block's port paths |
 | manifest | `MANIFEST`, the run, the commit, each file's size and checksum |
 
 The integration notes (`doc/integration.rst`) describe the outline, pins,
