@@ -120,7 +120,7 @@ The project's test command is
 which installs what it needs and runs `make ci`: the sign-off command's
 lock, design, bench, coverage and mutant checks, the model's own checks,
 and the flow through global placement with the floorplan, constraint and
-early sign-off checks, and the lane reset unit test. A run from a clean clone took about 23 minutes.
+early sign-off checks, and the lane reset unit test. A run from a clean clone with an empty HOME took about 25 minutes on a loaded machine.
 
 `make signoff` builds every stage from the committed files into
 `build/hawkbit_tac/` (synthesis, floorplan, placement, clock tree, global
@@ -135,9 +135,10 @@ as it does now on the band record. Single stages run with `make synth`,
 when the content of its inputs changes. `place` and `cts` end with the
 band swap (`flow/scripts/band_vt.tcl`) and the leakage and area recovery
 (`flow/scripts/recover.tcl`), and fill after detailed routing has a key
-of its own. The stages of release-1.1 took about 80 minutes on
-seven threads (50 of them in detailed routing), the sign-off command
-about 13 minutes and the records about 35, most of it the SDF shift.
+of its own. The stages of release-1.2 took about 100 minutes on
+seven threads (46 of them in detailed routing and 24 in the swap and
+recovery stages), the sign-off command about 11 minutes and the records
+about 35, most of it the SDF shift.
 `BAND_STAGE=5_1_grt make band` records the band on any stage's database.
 Releases are built at NUM_CORES = 7, the Makefile's default. Placement
 and routing depend on the thread count, so a build at another count
