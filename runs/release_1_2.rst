@@ -356,7 +356,18 @@ The floorplan check now passes at 55.30%, so the utilization item left
 functional paths on ``clk`` (33).
 
 The hand-off wrote 22 views and the manifest, which names commit 643b069
-with a clean tree. Its new Liberty check (``scripts/handoff_compare.tcl``)
+with a clean tree:
+
+.. code-block:: text
+
+   Run           release-1.2
+   Sign-off      SIGNOFF PASS (signoff 1.6d)
+   Commit        643b069e3da730292fe0deb444e7cc8166c60000, tree clean
+   Band          BAND FAIL: arithmetic stages span 78.1 ps (er_s8) to 267.6 ps (sl_s8), 189.5 ps against a 150 ps band
+   Liberty       Liberty views FAIL against the flat block, 13 findings
+   handoff: Liberty comparison open, listed in signoff/pending
+
+ Its new Liberty check (``scripts/handoff_compare.tcl``)
 timed the func views at SS and FF alone and the flat block on the
 sign-off extraction. Every input check agreed to 0.01 ps, and 13 output
 checks differed by more than 5 ps:
