@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # Settings as the flow sees them, for the checks
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: all synth floorplan global-place place cts grt route final ci-flow vt-setup checks early signoff records band clean
+.PHONY: all synth floorplan global-place place cts grt route eco final ci-flow vt-setup checks early signoff records band clean
 all: place
 
 # ----------------------------------------------------------------------
@@ -47,7 +47,9 @@ PLACE_INPUTS        := flow/scripts/place_repair.tcl $(VT_INPUTS)
 CTS_INPUTS          := flow/stages.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl $(VT_INPUTS)
 GRT_INPUTS          := flow/stages.mk
 ROUTE_INPUTS        := flow/stages.mk
-FILL_INPUTS         := flow/fill.mk flow/config.mk flow/stages.mk
+ECO_INPUTS          := flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_check.tcl scripts/band_stages.tcl \
+                       constraints/func.sdc constraints/shift.sdc
+FILL_INPUTS         := flow/fill.mk flow/config.mk flow/stages.mk flow/scripts/fill.tcl
 FINAL_INPUTS        := flow/stages.mk flow/scripts/layer_rc.tcl
 
 $(KEYS)/%.key: FORCE
@@ -104,10 +106,28 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
 	$(ORFS) do-5_2_route
 
+# The timing ECO acts on the routed database with the sign-off
+# extraction and writes a database of its own, which the fill reads.
+# The ECO times mode func itself. Mode shift is held to the same floors
+# by eco_check.tcl, from a table of the routed database and one of the
+# ECO database, and a miss removes the ECO database.
+ECO_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl TAC_CHECK_SDC=$(CURDIR)/constraints/shift.sdc
+
+eco: $(RESULTS)/5_3_eco.odb
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(KEYS)/eco.key
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
+	    TAC_ECO_INPUT=$(abspath $(RESULTS))/5_2_route.odb TAC_ECO_OUTPUT=$(abspath $(RESULTS))/5_3_eco.odb
+	$(ECO_CHECK) RUN_LOG_NAME_STEM=5_3_eco_shift_before TAC_CHECK_ODB=$(abspath $(RESULTS))/5_2_route.odb \
+	    TAC_CHECK_SPEF=$(abspath $(RESULTS))/5_3_eco.before.spef TAC_CHECK_TABLE=$(abspath $(RESULTS))/5_3_eco_shift_before.tsv \
+	    || { rm -f $@; exit 1; }
+	$(ECO_CHECK) RUN_LOG_NAME_STEM=5_3_eco_shift TAC_CHECK_ODB=$(abspath $(RESULTS))/5_3_eco.odb \
+	    TAC_CHECK_SPEF=$(abspath $(RESULTS))/5_3_eco.spef TAC_CHECK_TABLE=$(abspath $(RESULTS))/5_3_eco_shift.tsv \
+	    TAC_CHECK_BEFORE=$(abspath $(RESULTS))/5_3_eco_shift_before.tsv || { rm -f $@; exit 1; }
+
 # Fill reads flow/fill.mk, which adds the SLVT fill to the settings.
 ORFS_FILL := $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/fill.mk,$(ORFS))
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(KEYS)/fill.key
-	$(ORFS_FILL) do-5_3_fillcell
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_eco.odb $(KEYS)/fill.key
+	$(ORFS_FILL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
 	$(ORFS) do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds

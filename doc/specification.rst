@@ -488,7 +488,7 @@ baseline, erasure, residual and lane units for the stage slack band.
 The changes of release 1.1 gave each datapath unit its own copy of the
 core reset (section 2.2), built the word-0 basis step as a prefix tree,
 and gave the squarers and the equalizer their own launch copies (section
-6). All leave every port cycle-exact. Release 1.2 changed no RTL.
+6). All leave every port cycle-exact. Releases 1.2 and 1.3 changed no RTL.
 
 Synthesis maps to RVT and LVT cells of every function of the kit. The
 platform's list of excluded cells also drops the fractional drives
@@ -502,7 +502,23 @@ Each swap stage is followed by a recovery stage, which takes cells back
 to RVT and to smaller drives on paths whose setup slack at SS stays above
 a floor of 200 ps before the tree and 150 ps after it, and undoes any
 move that takes an endpoint under that floor or, after the tree, a hold
-endpoint at FF under its repair margin.
+endpoint at FF under its repair margin. It also undoes any move whose
+output net reaches a slew over 240 ps at SS, the target of the flow's
+own slew repair, because that repair would buffer the net at global
+route and speed its paths past what the recovery read.
+
+A timing ECO stage follows detailed routing, before fill. It extracts
+the routed database with the sign-off rules and times mode func at SS
+and FF. Arithmetic stages below 125 ps get faster cells on their worst
+paths (RVT to LVT, LVT to SLVT within the cap, and the next drive for a
+gate with eight or more loads). Stages above 270 ps give slack back by
+recovery alone (RVT and smaller drives), never by added cells or load.
+No endpoint may end below the lower of its slack before the ECO and the
+floor (125 ps for setup, 12 ps for hold), in mode func or shift, and the
+route may not gain a violation. Moves that break a floor are undone. A
+new drive is placed and its nets are routed again incrementally, and the
+result is extracted again before the checks. The stage writes
+``5_3_eco.odb``, which the fill reads.
 
 .. include:: units/stages.rst
 
@@ -567,7 +583,15 @@ trees share no path. Each SRAM clock pin has a buffer of its own, fed from
 two levels above the nearest register leaf, so that it sees a sharp edge
 one buffer stage ahead of the registers that write it. This shortens the
 hold need of the paths into the SRAMs, whose hold time is 50 ps at every
-corner, and gives the read paths out of them the same time more. In run close-1 the mean register clock
+corner, and gives the read paths out of them the same time more.
+
+The erasure unit's error registers (stage ``er_s8``) capture from the
+equalizer and launch into the erasure unit's own ``er_s9``. Their clock
+pins are split off their leaves behind one level of ``BUFx4f`` buffers,
+one on each leaf that holds them, which makes their clock about 22 ps
+later at SS than the tree gives. ``er_s9`` gives up the same amount.
+In run release-1.2 the tree put these registers 25 ps before the
+equalizer's, which took ``er_s8`` to the bottom of the band. In run close-1 the mean register clock
 arrival at SS was 320 ps on ``clk`` and 348 ps on ``csr_clk``, with 57 ps of
 skew and 26.6 ps of clock slew at TT.
 

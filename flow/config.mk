@@ -118,6 +118,9 @@ export TNS_END_PERCENT               = 100
 # Repair aims at 75% of Liberty's slew limit. At 100%, a scan-enable net of
 # 76 loads came out of routing at 374 ps against 320 ps at SS.
 export SLEW_MARGIN                   = 25
+# The same target in ps (75% of 320 ps at SS), for the project's own
+# recovery and ECO moves, which must leave nothing for repair_design.
+export TAC_REPAIR_SLEW               = 240
 export TAC_PLACE_SETUP_MARGIN        = 30
 
 # Band swap after detailed placement and again after the tree

@@ -14,6 +14,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export TAC_SRAM_CLOCK_LEVELS  = 2
+export TAC_ERASURE_CLOCK_DELAY = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl
@@ -49,6 +50,10 @@ export HOLD_SLACK_MARGIN           ?= 12
 export TAC_SRAM_HOLD_MARGIN        ?= 25
 export TAC_CSR_CAPTURE_HOLD_MARGIN ?= 25
 export TAC_SCAN_LEAF_HOLD_MARGIN   ?= 20
+
+# The timing ECO has a file of its own, so that its settings redo the
+# ECO and not the tree.
+include $(FLOW_DIR)/eco.mk
 
 # The sign-off run reports timing, power and the layout itself, so the
 # flow's own metrics reports are left out (about two minutes a stage).

@@ -564,6 +564,23 @@ proc stage_only_cells {stage} {
   return $cells
 }
 
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 proc cell_slack {inst} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
@@ -623,6 +640,7 @@ proc smaller_drives {inst} {
 }
 
 set dont_use [setting DONT_USE_CELLS]
+set slew_limit [setting TAC_REPAIR_SLEW]
 set top_allowed [setting TAC_VT_TOP_ALLOWED none]
 set top_cone    [setting TAC_VT_TOP_CONE only]
 
@@ -676,7 +694,7 @@ if {$tree_built} {
       foreach choice $choices {
         set previous [$inst getMaster]
         swap $inst $choice
-        if {[cell_slack $inst] < $top + $top_guard} {
+        if {[cell_slack $inst] < $top + $top_guard || [output_slew $inst] > $::slew_limit} {
           swap $inst $previous
         } else {
           break
@@ -685,7 +703,7 @@ if {$tree_built} {
       foreach choice [smaller_drives $inst] {
         set previous [$inst getMaster]
         swap $inst $choice
-        if {[cell_slack $inst] < $top + $top_guard} {
+        if {[cell_slack $inst] < $top + $top_guard || [output_slew $inst] > $::slew_limit} {
           swap $inst $previous
         } else {
           break

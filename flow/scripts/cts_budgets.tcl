@@ -115,6 +115,104 @@ foreach entry $::tac_sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------
+# Erasure error leaves delayed
+# ----------------------------------------------------------------------
+
+# The erasure unit's error registers (er_s8) capture from the equalizer,
+# whose leaves the tree put 25 ps after the erasure unit's in release-1.2
+# (median, SS, placement estimate and extraction alike). Their clock pins
+# are split off their leaves behind delay buffers until their median
+# arrival is TAC_ERASURE_CLOCK_DELAY later than the tree gave. The next
+# stage, er_s9, launches from them and gives up the same amount.
+uplevel #0 [list source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] scripts band_stages.tcl]]
+
+proc ::tac_latency {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && [string match *slow* $scene]} {
+                lappend times [expr {[$path arrival] * 1e12}]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} { error "cts_budgets: no slow clk arrival at [get_full_name $pin]" }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc ::tac_median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    expr {$count % 2 ? [lindex $sorted [expr {$count / 2}]] : ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
+}
+
+proc ::tac_error_median {pins} {
+    sta::worst_slack_cmd max
+    ::tac_median [lmap pin $pins { ::tac_latency $pin }]
+}
+
+# Registers are matched by their STA names, because the database
+# escapes the brackets that the stage map reads.
+proc ::tac_error_clock_pins {} {
+    set pins {}
+    foreach register [all_registers -edge_triggered] {
+        if {[lindex [band_stage_of [get_full_name $register]] 0] eq "er_s8"} {
+            lappend pins {*}[get_pins -of_objects $register -filter "is_clock == 1"]
+        }
+    }
+    return $pins
+}
+
+set delay_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set error_pins [::tac_error_clock_pins]
+if {![llength $error_pins]} { error "cts_budgets: no er_s8 register found" }
+puts "cts_budgets: [llength $error_pins] er_s8 registers"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_median [::tac_error_median $error_pins]
+set target [expr {$tree_median + $::env(TAC_ERASURE_CLOCK_DELAY)}]
+# A level is added while the median falls short of the target by more
+# than half of what the last level gave.
+set level 0
+set error_median $tree_median
+set tolerance 2.0
+while {$error_median < $target - $tolerance} {
+    if {$level >= 4} { error "cts_budgets: four delay levels did not bring er_s8 to $target ps" }
+    set groups {}
+    foreach pin $error_pins {
+        dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    set index 0
+    dict for {net pins} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        insert_buffer -buffer_cell [$delay_buffer getName] -net $net -load_pins $pins \
+            -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+            -buffer_name er_s8_clk_delay_${level}_$index -net_name er_s8_clk_net_${level}_$index
+        incr index
+    }
+    incr level
+    estimate_parasitics -placement
+    set previous $error_median
+    set error_median [::tac_error_median $error_pins]
+    set tolerance [expr {max(2.0, ($error_median - $previous) / 2.0)}]
+    puts [format "cts_budgets: er_s8 clock level %d on %d leaves, median arrival %.1f ps (tree %.1f, target %.1f)" \
+              $level $index $error_median $tree_median $target]
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match er_s8_clk_net_* [$net getName]]} { $net setSigType CLOCK }
+}
+
+# ----------------------------------------------------------------------
 # Scan chains dealt out by clock leaf
 # ----------------------------------------------------------------------
 

@@ -324,6 +324,41 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   puts "recover: setup pass $pass, [dict size $undo] cells set back"
 }
 
+# A moved cell whose output net reaches a slew above the repair target
+# at SS gets its master back. repair_design buffers such a net at global
+# route and speeds its paths past what was read here. In release-1.2 a
+# NOR4xp75 taken to xp25 here drove six loads at 296 ps, and sl_s8 gained
+# 44 ps at global route.
+set slew_limit [setting TAC_REPAIR_SLEW]
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+set slew_undone 0
+dict for {name inst} [changed_cells] {
+  if {[output_slew $inst] > $slew_limit} {
+    restore $inst
+    incr slew_undone
+  }
+}
+if {$slew_undone} {
+  estimate_parasitics -placement
+  puts "recover: $slew_undone cells set back for slew over $slew_limit ps"
+}
+
 set hold_undone 0
 if {$tree_built} {
   for {set pass 1} {$pass <= 10} {incr pass} {
@@ -375,6 +410,7 @@ foreach kind [lsort [dict keys $kinds]] {
   puts [format "%-20s %7d" $kind [dict get $kinds $kind]]
 }
 puts [format "%-20s %7d" "setup set back" $setup_undone]
+puts [format "%-20s %7d" "slew set back" $slew_undone]
 puts [format "%-20s %7d" "hold set back" $hold_undone]
 foreach suffix {L SL} {
   puts [format "%-20s %6.2f%% to %.2f%% of %d logic cells" "${suffix}VT share" \
