@@ -124,3 +124,103 @@ pessimistic on every stage and is read only by the flow's own repair.
 No stage of the band moved by more than 22 ps between the estimate and
 the extraction except through a netlist change (``sl_s8``) or the skew
 already present after the tree (``er_s8``).
+
+2. Means
+========
+
+2.1 Erasure error clock
+-----------------------
+
+``flow/scripts/cts_budgets.tcl`` now splits the clock pins of the 113
+``er_s8`` registers off their 14 leaves after the tree is built, behind
+one ``BUFx4f_ASAP7_75t_L`` on each leaf, and adds levels until their
+median arrival is within half a level of ``TAC_ERASURE_CLOCK_DELAY``
+(30 ps) later than the tree gave. One level gave 23.3 ps in run cts-2,
+which took release-1.2's placed database through the tree with it. The
+next stage ``er_s9`` launches from these registers and gives the same
+amount back. The following table gives both stages on the tree-stage
+estimate, before and after the band swap.
+
+.. table::
+
+   ========= ============== ============== ============== ==============
+   Stage     release-1.2    release-1.2    cts-2          cts-2
+             before swap    after swap     before swap    after swap
+   ========= ============== ============== ============== ==============
+   er_s8     40.3           75.4           57.9           92.6
+   er_s9     110.8          146.8          84.0           140.7
+   ========= ============== ============== ============== ==============
+
+The first version of the step matched the registers by their database
+names, in which the brackets are escaped, so the stage map placed only
+the 77 registers named ``er_s8_error``. The worst path of the stage then
+ended at a ``square`` register that kept its leaf, and the stage read
+36.8 ps against 40.3 ps without the step. The step now matches the STA
+names.
+
+2.2 Recovery within the repair slew
+-----------------------------------
+
+``flow/scripts/recover.tcl`` sets back every recovered cell whose output
+net reaches more than 240 ps of slew at SS (``TAC_REPAIR_SLEW``, the
+target of ``repair_design`` at SLEW_MARGIN = 25), and the top moves of
+``flow/scripts/band_vt.tcl`` keep the same limit. On release-1.2's
+placement the pass set back 52 of the recovered cells (run rec-1). The
+placement is therefore new in release 1.3, and the figures of section 3
+come from it.
+
+2.3 Timing ECO on the routed database
+-------------------------------------
+
+Stage ``5_3_eco`` (``flow/scripts/eco.tcl``, settings in
+``flow/eco.mk``) reads ``5_2_route.odb``, extracts it with the sign-off
+rules and via resistances, and times mode func at SS and FF with
+propagated clocks. It records every register input, SRAM input and
+output port with its setup and hold slack. The floor of an endpoint is
+the lower of its slack before and 125 ps for setup, or 12 ps for hold.
+
+* Stages below 125 ps are raised in rounds. The cells on their worst 40
+  paths below the floor go one flavour faster (RVT to LVT, else LVT to
+  SLVT within the 20% cap), and a stage whose round gains nothing is set
+  back.
+* Stages above 270 ps give slack back. Cells on their paths go back to
+  RVT one at a time while every path through the cell keeps 273 ps and
+  its net keeps the repair slew.
+* Any endpoint below its floor has the moves of its fan-in set back
+  (the faster ones for hold, the slower ones for setup). The stage stops
+  with the endpoint named if no move of the ECO lies in its fan-in.
+* Mode shift is held to the same floors by ``flow/scripts/eco_check.tcl``
+  on tables of the routed and the ECO database. A miss removes
+  ``5_3_eco.odb``.
+
+The ECO writes ``5_3_eco.odb``, and ``flow/scripts/fill.tcl`` places the
+fill on it. The stage has a key of its own and is rebuilt by ``make
+signoff``.
+
+The first version also gave a driver of eight or more loads on a floor
+path the next drive, placed it with every other cell locked, and routed
+its nets again incrementally. On release-1.2's routed database (run
+eco-1) the detailed router took up the whole block again and was still
+in the first half of its first pass after 8.5 minutes, at 26 GB, when it
+was stopped. A flavour swap keeps the footprint and the pins, so it
+needs no routing. Drive changes are therefore off (``TAC_ECO_DRIVES =
+0``). The code that places and routes them stays, and it stops the stage
+if the router leaves more violations than the routed database had.
+
+Run eco-2 applied the ECO as released to release-1.2's routed database.
+
+.. code-block:: text
+
+   eco: eq_s6     119.7 to  127.4 ps, round 1, 2 to SLVT, 14 to LVT
+   eco: er_s8      78.1 to   95.3 ps, round 1, 32 to SLVT, 3 to LVT
+   eco: er_s8      95.3 to  105.7 ps, round 2, 6 to LVT, 23 to SLVT
+   eco: er_s8     105.7 to  112.1 ps, round 3, 13 to SLVT, 5 to LVT
+   eco: er_s8     112.1 to  125.4 ps, round 4, 9 to SLVT, 3 to LVT
+   LVT to SLVT                 79
+   RVT to LVT                  31
+   set back for floors          0
+   worst setup            27.8 to 27.8 ps (func, SS and FF)
+   worst hold             5.3 to 5.3 ps (func, SS and FF)
+   eco: band 125.4 ps (er_s8) to 267.6 ps (sl_s8), 142.3 ps; route violations 0 to 0
+   eco: 5_3_eco.odb written in 153 s
+   eco_check: PASS, 14281 checks of 27856 endpoints keep their floors (shift.sdc, SS and FF)

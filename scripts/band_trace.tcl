@@ -3,7 +3,7 @@
 # ======================================================================
 
 # TRACE_ODB is read at the slow corner in mode func with propagated
-# clocks. TRACE_PARASITICS is placement, global_route or a SPEF path.
+# clocks, and at FF as well for hold when FAST_LIB_FILES is given. TRACE_PARASITICS is placement, global_route or a SPEF path.
 # TRACE_SPEF_OUT, when set, receives the estimated parasitics.
 source [file join [file dirname [info script]] band_stages.tcl]
 
@@ -17,8 +17,21 @@ foreach name {TRACE_ODB TRACE_PARASITICS SLOW_LIB_FILES FLOW_HOME} {
     stop "$name is not set"
   }
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+# With FAST_LIB_FILES the FF corner is loaded beside SS, for the hold
+# column.
+set fast [expr {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""}]
+if {$fast} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 set odb $::env(TRACE_ODB)
 if {![file readable $odb]} {
@@ -52,7 +65,12 @@ proc load_parasitics {} {
         stop "cannot read $parasitics"
       }
       utl::redirectStringBegin
-      read_spef $parasitics
+      if {$::fast} {
+        read_spef -corner slow $parasitics
+        read_spef -corner fast $parasitics
+      } else {
+        read_spef $parasitics
+      }
       set messages [utl::redirectStringEnd]
       if {[regexp -line {^\[WARNING.*$} $messages first]} {
         stop "warnings reading [file tail $parasitics], first: $first"
@@ -86,7 +104,7 @@ proc pin_latency {pin} {
     while {[$paths has_next]} {
       set path [$paths next]
       if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> scene clock mark]} continue
-      if {$clock ne "clk" || $mark ne "^"} continue
+      if {$clock ne "clk" || $mark ne "^" || ($::fast && $scene ne "slow")} continue
       lappend times [expr {[$path arrival] * 1e12}]
     }
     $paths finish
@@ -156,7 +174,7 @@ proc clock_pin_of {pin} {
 # registers. Slack less skew is the path's slack with both clocks at the
 # same arrival.
 puts ""
-puts [format "%-8s %8s %8s %8s %8s %8s %8s  %s" stage slack launch capture skew "no skew" "median" "worst path"]
+puts [format "%-8s %8s %8s %8s %8s %8s %8s %8s  %s" stage slack launch capture skew "no skew" "median" "hold" "worst path"]
 foreach stage [concat $band_arithmetic $band_copy] {
   if {![dict exists $stage_pins $stage]} {
     stop "stage $stage has no register"
@@ -182,8 +200,19 @@ foreach stage [concat $band_arithmetic $band_copy] {
     lassign {- - port} launch capture skew
     set flat -
   }
-  puts [format "%-8s %8.1f %8s %8s %8s %8s %8.1f  %s -> %s" $stage $slack $launch $capture $skew $flat \
-    [median [dict get $stage_clock $stage]] $start $end]
+  set hold -
+  if {$fast} {
+    set hold 1e30
+    foreach pin [dict get $stage_pins $stage] {
+      set value [get_property $pin slack_min]
+      if {$value ne "" && $value ne "INF" && $value < $hold} {
+        set hold $value
+      }
+    }
+    set hold [format %.1f $hold]
+  }
+  puts [format "%-8s %8.1f %8s %8s %8s %8s %8.1f %8s  %s -> %s" $stage $slack $launch $capture $skew $flat \
+    [median [dict get $stage_clock $stage]] $hold $start $end]
 }
 
 # ----------------------------------------------------------------------
