@@ -453,7 +453,8 @@ commit it was built from. The views are listed below.
    ============================== ==========================================
    GDS                            the routed and filled layout
    LEF                            outline, pins, M9 supply straps, blockages
-   Liberty at SS, TT and FF       the block's timing at each corner
+   Liberty at SS, TT and FF       latest timing of each mode (``.lib``)
+   earliest Liberty, same corners earliest timing of each mode (``.min.lib``)
    netlist                        gate-level Verilog without supply pins
    netlist with supply pins       gate-level Verilog with VDD and VSS
    SPEF at SS, TT and FF          extracted parasitics of the routed design
@@ -494,56 +495,84 @@ the RVT and LVT sets at an SoC top that reads the netlist.
 Liberty views against the flat block
 ------------------------------------
 
+Each mode and corner has two Liberty views of the one cell
+``hawkbit_tac``, which the SoC reads as a pair. OpenSTA ties the earliest
+view to the latest by the cell name. The files are listed in the
+following table.
+
+.. table::
+
+   ===================================== ================================= =======================
+   File                                  Library                           Read with
+   ===================================== ================================= =======================
+   ``hawkbit_tac.MODE.CORNER.lib``       ``hawkbit_tac_MODE_CORNER``       ``read_liberty -max``
+   ``hawkbit_tac.MODE.CORNER.min.lib``   ``hawkbit_tac_MODE_CORNER_min``   ``read_liberty -min``
+   ===================================== ================================= =======================
+
+Both views carry the input setup and hold checks and the clock insertion
+arcs that ``write_timing_model`` gives. Their output arcs are timed on
+the flat block instead, in the same openroad run, because the writer
+takes each output arc from the driving cell's table alone and keeps only
+the latest arrival. With the sign-off SPEF, propagated clocks and no
+derates, each of the writer's seven loads (1.44 to 92.16 fF) is set on
+every output in turn, and the latest and earliest arrival and slew at
+each port are taken from the clock pin. The arcs therefore include the
+wire delay of the output net. The index of an output table is the pin's
+capacitance plus the load, because the pin's capacitance is the block's
+own output net and STA adds it to the SoC load. The constraints assume
+10 fF on every output, and the SoC must stay within that load. Like the
+writer's, the tables depend on the load only, so they hold for the ideal
+clock edge at the clock pin with which they were timed.
+
 ``make handoff`` checks the func views at SS and FF against the flat
 block with ``scripts/handoff_compare.tcl``. A miss does not stop the
 hand-off, whose manifest carries the result, but fails it at the end
-unless ``signoff/pending`` lists it.
+unless ``signoff/pending`` lists it. A missing earliest view, or a
+library name that does not match the file name, fails the check.
 The flat block is timed from the routed database with the sign-off SPEF
 and Liberty list of the corner. The view is timed alone, as the only
-instance of a wrapper whose ports connect straight to its pins. Both take
-the view SDC of the corner, which is the SoC SDC less its port drivers.
-The clocks are propagated, in the wrapper from its pins with no driver,
-because with ideal clocks STA takes the view's clock tree arcs off every
-arc. For every port the worst setup and hold slack of an input, and the
-worst slack of an output under its maximum and minimum output delay, are
-compared. The model writer leaves the SDC's derates out of the view, so
-both sides are timed without derates. The result is written to
-``liberty_compare.txt`` in the hand-off folder and named in the manifest.
+instance of a wrapper whose ports connect straight to its pins, with both
+files read as above. Both take the view SDC of the corner, which is the
+SoC SDC less its port drivers. The clocks are propagated, in the wrapper
+from its pins with no driver, because with ideal clocks STA takes the
+view's clock tree arcs off every arc. For every port the worst setup and
+hold slack of an input, and the worst slack of an output under its
+maximum and minimum output delay, are compared. The model writer leaves
+the SDC's derates out of the view, so both sides are timed without
+derates. The result is written to ``liberty_compare.txt`` in the
+hand-off folder and named in the manifest.
 
 The view must give every port the flat block's slack within 5 ps, which
 is half the 10 ps hold uncertainty that the constraints leave at the
-pins. The input checks of the view are the flat block's own margins and
-agree to 0.01 ps. The maximum output delays on nets below 5 fF agree
-within 2.1 ps, the interpolation of the view's load tables. Ports that
-the block leaves unconnected (``csr_araddr[1:0]``, ``csr_awaddr[1:0]``)
-or ties off (``csr_bresp[0]``, ``csr_rresp[1:0]``) have no path on either
-side. The reset pins are listed without a verdict, because the view
-counts their 909 ps bound from the clock pin and so adds the clock
-insertion to it.
+pins. Ports that the block leaves unconnected (``csr_araddr[1:0]``,
+``csr_awaddr[1:0]``) or ties off (``csr_bresp[0]``, ``csr_rresp[1:0]``)
+have no path on either side. The reset pins are listed without a
+verdict, because the view counts their 909 ps bound from the clock pin
+and so adds the clock insertion to it.
 
 The largest differences of the release 1.2 views (run release-1.2) are
 given in the following table, as the view's slack less the block's.
 
 .. table::
 
-   ========================== ========== ========== ================================================
-   Check                      SS (ps)    FF (ps)    Cause
-   ========================== ========== ========== ================================================
+   ========================== ========== ==========
+   Check                      SS (ps)    FF (ps)
+   ========================== ========== ==========
    input setup and hold       0.00       0.00
-   output, maximum delay      +8.6       +13.6      output nets of 10 to 23 fF, whose wire delay
-                                                    and slew the view understates
-   output, minimum delay      +32.6      +18.9      one arc per output, its maximum delay
-   ========================== ========== ========== ================================================
+   output, maximum delay      -0.30      -0.14
+   output, minimum delay      +0.33      -0.13
+   ========================== ========== ==========
 
-The views therefore fail the check on the outputs, and the item is open
-in ``signoff/pending``. The table is timed without derates. On release
-1.1's views, with the sign-off derates on both sides, the input checks
-of the view came out 28.3 ps (SS) and 16.8 ps (FF) optimistic, because
-the SoC derates the view's delay arcs but not its check arcs, and an SoC
-that leaves the block's cell without derates saw the ports up to 57 ps
-optimistic at SS. Until the views carry early and late output arcs and
-derated checks, the SoC should time the block's ports from the netlist
-and SPEF of the hand-off, or add these differences to its own margins.
+The views pass the check. The output differences are those of the
+table interpolation at 10 fF, between the loads of 5.76 and 11.52 fF
+(0.30 ps at ``det_tlast`` at SS). With the sign-off derates on both sides
+and the view's arcs derated like any cell, the outputs still agree within
+0.4 ps, but the input checks of the view come out up to 25.8 ps (SS) and
+15.4 ps (FF) optimistic, because STA derates the view's delay arcs and
+not its check arcs. An SoC that leaves the block's cell without derates
+sees the outputs up to 31 ps optimistic at SS. The SoC should add these
+differences to its own margins, or time the block's ports from the
+netlist and SPEF of the hand-off.
 Note that the func and shift views differ only at the reset pins, and
 elsewhere by less than 0.01 ps, so the library name (for example
 ``hawkbit_tac_func_FF``) tells the mode of a view. The check compares it

@@ -120,8 +120,10 @@ for corner in "${corners[@]}"; do
     step "view_sdc.$mode.$corner" "$python" "$here/handoff_sdc.py" --root "$root" --sdc "$root/constraints/$mode.sdc" \
       --mode "$mode" --corner "$corner" --arrivals "$arrivals" --out "$work/view.$mode.$corner.sdc" --view
 
+    # Latest view for read_liberty -max, earliest for -min
     HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=$work/view.$mode.$corner.sdc \
     HANDOFF_LIBRARY=${design}_${mode}_$corner HANDOFF_LIBERTY=$out/$design.$mode.$corner.lib \
+    HANDOFF_MIN_LIBRARY=${design}_${mode}_${corner}_min HANDOFF_MIN_LIBERTY=$out/$design.$mode.$corner.min.lib \
       step "liberty.$mode.$corner" openroad -threads "$threads" -no_init -exit "$here/handoff_liberty.tcl"
   done
 done

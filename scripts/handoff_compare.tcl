@@ -38,6 +38,7 @@ proc inputs {corner} {
     spef     $::env(SIGNOFF_DIR)/parasitics/$corner.spef \
     sta      $::env(SIGNOFF_DIR)/timing/$mode/$corner/sta.tcl \
     view     $::env(HANDOFF_DIR)/$design.$mode.$corner.lib \
+    min_view $::env(HANDOFF_DIR)/$design.$mode.$corner.min.lib \
     lef      $::env(HANDOFF_DIR)/$design.lef \
     view_sdc $::env(HANDOFF_DIR)/work/view.$mode.$corner.sdc \
     soc_sdc  $::env(HANDOFF_DIR)/$design.$mode.$corner.sdc \
@@ -61,6 +62,17 @@ proc inputs {corner} {
     }
   }
   dict set files libs $list
+
+  # Library names of the latest and earliest views
+  foreach key {view min_view} {
+    set channel [open [dict get $files $key]]
+    set head [read $channel 4096]
+    close $channel
+    if {![regexp -line {^library\s*\(\s*"?([^\s")]+)"?\s*\)} $head -> library]} {
+      fail "no library group in [dict get $files $key]"
+    }
+    dict set files ${key}_library $library
+  }
   return $files
 }
 
@@ -223,12 +235,14 @@ if {$step eq "view"} {
   set files [inputs $corner]
 
   # Sign-off's libraries come first, for the SoC SDC's drivers and so
-  # that the session keeps their units.
+  # that the session keeps their units. The earliest view is tied to
+  # the latest by its cell name, as an SoC reads them.
   suppress_message STA 1212
   foreach lib [dict get $files libs] {
     read_liberty $lib
   }
-  read_liberty [dict get $files view]
+  read_liberty -max [dict get $files view]
+  read_liberty -min [dict get $files min_view]
   read_lef [dict get $files tech]
   read_lef [dict get $files lef]
 
@@ -237,10 +251,14 @@ if {$step eq "view"} {
     fail "[dict get $files lef] has no macro $design"
   }
   set cells [get_lib_cells -quiet */$design]
-  if {[llength $cells] != 1} {
-    fail "[llength $cells] Liberty cells named $design after reading [dict get $files view]"
+  if {[llength $cells] != 2} {
+    fail "[llength $cells] Liberty cells named $design after reading both views"
   }
-  set cell [lindex $cells 0]
+  set cell     [get_lib_cells -quiet [dict get $files view_library]/$design]
+  set min_cell [get_lib_cells -quiet [dict get $files min_view_library]/$design]
+  if {$cell eq "" || $min_cell eq ""} {
+    fail "no cell $design in [file tail [dict get $files view]] or [file tail [dict get $files min_view]]"
+  }
 
   # Wrapper ports, bus by bus
   set directions [dict create]
@@ -251,7 +269,7 @@ if {$step eq "view"} {
       continue
     }
     set name [$mterm getName]
-    if {[$cell find_liberty_port $name] eq "NULL"} {
+    if {[$cell find_liberty_port $name] eq "NULL" || [$min_cell find_liberty_port $name] eq "NULL"} {
       lappend missing $name
     }
     set base $name
@@ -309,8 +327,8 @@ if {$step eq "view"} {
   record_slack $channel derated
 
   # The hand-off notes tell the SoC not to derate the block's cell.
-  set_timing_derate -early -cell_delay 1.0 $cell
-  set_timing_derate -late  -cell_delay 1.0 $cell
+  set_timing_derate -early -cell_delay 1.0 [list $cell $min_cell]
+  set_timing_derate -late  -cell_delay 1.0 [list $cell $min_cell]
   record_slack $channel exempt
   unset_timing_derate
   apply_commands [dict get $files view_sdc] {^set_timing_derate\s}
@@ -343,13 +361,8 @@ foreach corner $corners {
     fail "[dict get $files view_sdc] is not [dict get $files soc_sdc] less its drivers"
   }
 
-  set channel [open [dict get $files view]]
-  set head [read $channel 4096]
-  close $channel
-  if {![regexp -line {^library\s*\(\s*"?([^\s")]+)"?\s*\)} $head -> library]} {
-    fail "no library group in [dict get $files view]"
-  }
-  dict set views $corner [list [dict get $files view] $library]
+  dict set views $corner [list [dict get $files view] [dict get $files view_library] \
+                              [dict get $files min_view] [dict get $files min_view_library]]
 }
 
 foreach corner $corners {
@@ -497,9 +510,12 @@ foreach corner $corners {
   read_record flat $corner
   read_record view $corner
 
-  lassign [dict get $views $corner] view_file library
+  lassign [dict get $views $corner] view_file library min_file min_library
   if {$library ne "${design}_${mode}_$corner"} {
     lappend failures "$corner view [file tail $view_file] holds library $library, not ${design}_${mode}_$corner"
+  }
+  if {$min_library ne "${design}_${mode}_${corner}_min"} {
+    lappend failures "$corner view [file tail $min_file] holds library $min_library, not ${design}_${mode}_${corner}_min"
   }
 
   set groups [dict create]
@@ -586,8 +602,9 @@ set text [list \
   "Database     $::env(RESULTS_DIR)/6_final.odb" \
   "Sign-off     $::env(SIGNOFF_DIR)"]
 foreach corner $corners {
-  lassign [dict get $views $corner] view_file library
-  lappend text [format "%-12s %s, library %s" "View $corner" [file tail $view_file] $library]
+  lassign [dict get $views $corner] view_file library min_file min_library
+  lappend text [format "%-12s %s, library %s (-max)" "View $corner" [file tail $view_file] $library]
+  lappend text [format "%-12s %s, library %s (-min)" "" [file tail $min_file] $min_library]
 }
 lappend text \
   "Tolerance    $tolerance ps on every port and check" \
@@ -600,7 +617,8 @@ foreach corner $corners {
 }
 lappend text \
   "Worst port slack (ps) of the block and of the view under the view SDC" \
-  "with no derates, which the model writer leaves out. The block's clocks" \
+  "with no derates, which the model writer leaves out. The view is read" \
+  "as its latest (-max) and earliest (-min) files. The block's clocks" \
   "are propagated, and the view's from its pins with no driver. The" \
   "difference is the view's slack less the block's, at the port where it" \
   "is largest. The reset rows are shown without a verdict, because the" \

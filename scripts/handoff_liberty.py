@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 # ======================================================================
-# handoff_liberty.py : library name, supply pins and area of the model
+# handoff_liberty.py : latest and earliest views from the raw model
 # ======================================================================
 
 import argparse
 import re
 import sys
+
+TABLES = {"cell_rise": ("delay", "rise"), "rise_transition": ("slew", "rise"),
+          "cell_fall": ("delay", "fall"), "fall_transition": ("slew", "fall")}
+LAUNCH = {"rising_edge": "rise", "falling_edge": "fall"}
 
 
 def fail(message):
@@ -13,18 +17,111 @@ def fail(message):
     sys.exit(1)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--library", required=True)
-    parser.add_argument("--area", required=True, type=float)
-    parser.add_argument("--supplies", required=True, help="NAME:power or NAME:ground, comma separated")
-    parser.add_argument("raw")
-    parser.add_argument("out")
-    args = parser.parse_args()
+def group_end(text, start):
+    """Index just past the brace that closes the group opened at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    fail(f"unbalanced group at offset {start}")
 
-    text = open(args.raw).read()
 
-    text, count = re.subn(r"^library \(\S+\) \{", f"library ({args.library}) {{", text, count=1, flags=re.M)
+def read_arcs(path):
+    """Loads and measured arcs: (port, related, launch) -> {(delay, transition): [(load, delay, slew)]}."""
+    lines = open(path).read().splitlines()
+    if not lines or lines[-1] != "end":
+        fail(f"{path} ends early")
+    head = lines[0].split()
+    if len(head) < 3 or head[0] != "template":
+        fail(f"{path} does not begin with the load template")
+    template = head[1]
+    loads = [float(value) for value in head[2:]]
+    arcs = {}
+    for number, line in enumerate(lines[1:-1], start=2):
+        fields = line.split()
+        if (len(fields) != 9 or fields[0] != "arc" or fields[3] not in ("rise", "fall")
+                or fields[5] not in ("max", "min") or fields[6] not in ("rise", "fall")):
+            fail(f"unparsed line {number} of {path}: {line}")
+        port, related, launch = fields[1:4]
+        load, delay, slew = (float(value) for value in (fields[4], fields[7], fields[8]))
+        arcs.setdefault((port, related, launch), {}).setdefault((fields[5], fields[6]), []).append((load, delay, slew))
+    return template, loads, arcs
+
+
+def output_arcs(text, template, loads, arcs):
+    """Spans of the writer's output tables and their values in the latest and earliest views."""
+    edits = []
+    used = set()
+    for pin in re.finditer(r'^\s*pin\("([^"]+)"\) \{', text, re.M):
+        end = group_end(text, pin.start())
+        body = text[pin.start():end]
+        if not re.search(r"^\s*direction : output;", body, re.M):
+            continue
+        port = pin.group(1)
+        match = re.search(r"^\s*capacitance : ([\d.]+);", body, re.M)
+        if not match:
+            fail(f"output {port} has no capacitance")
+        capacitance = float(match.group(1))
+
+        for timing in re.finditer(r"^\s*timing\(\) \{", body, re.M):
+            timing_start = pin.start() + timing.start()
+            timing_end = group_end(text, timing_start)
+            group = text[timing_start:timing_end]
+            kind = re.search(r"^\s*timing_type : (\w+);", group, re.M)
+            related = re.search(r'^\s*related_pin : "([^"]+)";', group, re.M)
+            if not kind or not related or kind.group(1) not in LAUNCH:
+                fail(f"output {port} has an arc the views cannot carry: {' '.join(group.split())[:120]}")
+            key = (port, related.group(1), LAUNCH[kind.group(1)])
+            if key not in arcs:
+                fail(f"no measurement of the {kind.group(1)} arc from {key[1]} to {port}")
+            used.add(key)
+
+            tables = list(re.finditer(r'^(\s*)(\w+)\((\w+)\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);\s*\}',
+                                      group, re.M))
+            if sorted(table.group(2) for table in tables) != sorted(TABLES):
+                fail(f"the arc from {key[1]} to {port} does not hold the four load tables")
+            for table in tables:
+                name, table_template, index = table.group(2), table.group(3), table.group(4)
+                if table_template != template or [float(value) for value in index.split(",")] != loads:
+                    fail(f"{name} of {port} is not indexed by the loads {loads}")
+                quantity, transition = TABLES[name]
+                values = {}
+                for delay in ("max", "min"):
+                    points = sorted(arcs[key].get((delay, transition), []))
+                    if [load for load, *_ in points] != loads:
+                        fail(f"{delay} {transition} of {port} from {key[1]} was not measured at every load")
+                    values[delay] = [point[1] if quantity == "delay" else point[2] for point in points]
+                # Slews are merged per pin, so only the delays must keep their order.
+                for latest, earliest in zip(values["max"], values["min"]):
+                    if quantity == "delay" and earliest > latest + 1e-3:
+                        fail(f"{name} of {port}: earliest {earliest:.3f} ps after latest {latest:.3f} ps")
+                # The view's pin capacitance is the block's own output net,
+                # which STA adds to the SoC load before the lookup.
+                shifted = ",  ".join(f"{capacitance + load:.5f}" for load in loads)
+                indent = table.group(1).lstrip("\n")
+                spans = (timing_start + table.start(), timing_start + table.end())
+                edits.append((spans, {
+                    delay: f'{table.group(1)}{name}({table_template}) {{\n'
+                           f'{indent}  index_1("{shifted}");\n'
+                           f'{indent}  values("{",".join(f"{value:.5f}" for value in values[delay])}");\n'
+                           f'{indent}}}'
+                    for delay in ("max", "min")}))
+    extra = sorted(set(arcs) - used)
+    if extra:
+        port, related, launch = extra[0]
+        fail(f"{len(extra)} measured arcs have no arc in the model, first {launch} {related} to {port}")
+    if not edits:
+        fail("the model has no output arcs")
+    return edits
+
+
+def finish(text, library, area, supplies):
+    """Library name, area and supply pins of one view."""
+    text, count = re.subn(r"^library \(\S+\) \{", f"library ({library}) {{", text, count=1, flags=re.M)
     if count != 1:
         fail("no library group in the model")
 
@@ -34,7 +131,7 @@ def main():
     voltage = float(match.group(1))
 
     # Outline area. The writer gives the cell area, without a semicolon.
-    text, count = re.subn(r"^(\s*)area : [\d.]+\s*;?\s*$", rf"\g<1>area : {args.area:.3f} ;", text,
+    text, count = re.subn(r"^(\s*)area : [\d.]+\s*;?\s*$", rf"\g<1>area : {area:.3f} ;", text,
                           count=1, flags=re.M)
     if count != 1:
         fail("no area attribute in the model")
@@ -42,7 +139,7 @@ def main():
     # The writer lists the supplies as signal inputs.
     maps = []
     names = []
-    for entry in args.supplies.split(","):
+    for entry in supplies.split(","):
         name, kind = entry.split(":")
         pattern = re.compile(r'^(\s*)pin\("%s"\) \{\n\s*direction : input;\n\s*capacitance : [\d.]+;\n\s*\}\n'
                              % re.escape(name), re.M)
@@ -61,9 +158,36 @@ def main():
                           text, count=1, flags=re.M)
     if count != 1:
         fail("cannot place the voltage maps")
+    return text, names, voltage
 
-    open(args.out, "w").write(text)
-    print(f"{args.out}: area {args.area:.3f} um2, pg_pins {', '.join(names)}, {voltage:.2f} V")
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--library", required=True)
+    parser.add_argument("--min-library", required=True)
+    parser.add_argument("--area", required=True, type=float)
+    parser.add_argument("--supplies", required=True, help="NAME:power or NAME:ground, comma separated")
+    parser.add_argument("--arcs", required=True, help="output arcs measured on the flat block")
+    parser.add_argument("raw")
+    parser.add_argument("out")
+    parser.add_argument("min_out")
+    args = parser.parse_args()
+
+    raw = open(args.raw).read()
+    template, loads, arcs = read_arcs(args.arcs)
+    edits = output_arcs(raw, template, loads, arcs)
+
+    for delay, library, out in (("max", args.library, args.out), ("min", args.min_library, args.min_out)):
+        pieces = []
+        position = 0
+        for (start, end), tables in edits:
+            pieces += [raw[position:start], tables[delay]]
+            position = end
+        pieces.append(raw[position:])
+        text, names, voltage = finish("".join(pieces), library, args.area, args.supplies)
+        open(out, "w").write(text)
+        print(f"{out}: {delay} output arcs, area {args.area:.3f} um2, pg_pins {', '.join(names)}, {voltage:.2f} V")
+    print(f"{len(edits) // 4} output arcs at {len(loads)} loads from the flat block")
 
 
 if __name__ == "__main__":

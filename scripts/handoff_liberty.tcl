@@ -3,7 +3,7 @@
 # ======================================================================
 
 foreach name {HANDOFF_ODB HANDOFF_SPEF HANDOFF_LIBS HANDOFF_SDC HANDOFF_LIBRARY HANDOFF_LIBERTY
-              HANDOFF_WORK PYTHON} {
+              HANDOFF_MIN_LIBRARY HANDOFF_MIN_LIBERTY HANDOFF_WORK PYTHON} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "handoff: $name is not set"
     exit 1
@@ -70,6 +70,67 @@ set raw $::env(HANDOFF_WORK)/[file tail $::env(HANDOFF_LIBERTY)].raw
 # HANDOFF_LIBRARY.
 write_timing_model -library_name $::env(HANDOFF_LIBRARY)_raw -cell_name $design $raw
 
+# ----------------------------------------------------------------------
+# Output arcs from the flat block
+# ----------------------------------------------------------------------
+
+# The writer builds each output arc from the driving cell's table alone,
+# so the output net's wire delay and slew are lost, and it keeps only
+# the latest arrival. Both arcs are therefore measured here at every
+# load of the writer's table, without derates as the writer leaves them
+# out.
+set channel [open $raw]
+set model [read $channel]
+close $channel
+if {![regexp {lu_table_template\((\w+)\)\s*\{\s*variable_1\s*:\s*total_output_net_capacitance\s*;\s*index_1\s*\(\s*"([^"]+)"\s*\)\s*;\s*\}} \
+        $model -> template index]} {
+  puts "handoff: no one-dimensional load template in $raw"
+  exit 1
+}
+set loads [lmap value [split $index ,] { string trim $value }]
+
+# set_load drops the SPEF parasitics of the output nets, so the SPEF is
+# read again after each load.
+unset_timing_derate
+set arcs $::env(HANDOFF_WORK)/[file tail $::env(HANDOFF_LIBERTY)].arcs
+set channel [open $arcs w]
+puts $channel "template $template [join $loads { }]"
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_parasitics $::env(HANDOFF_SPEF)
+  foreach port [all_outputs] {
+    foreach clock [all_clocks] {
+      set related [get_full_name [lindex [$clock sources] 0]]
+      foreach launch {rise fall} edge [$clock waveform] {
+        foreach transition {rise fall} {
+          foreach delay {max min} {
+            set paths [find_timing_paths -path_delay $delay -${launch}_from $clock -${transition}_to $port]
+            if {![llength $paths]} {
+              continue
+            }
+            set path [lindex $paths 0]
+            set start [get_property $path startpoint]
+            if {[$start is_top_level_port]} {
+              puts "handoff: a path from port [get_full_name $start] to [get_full_name $port], which the model does not carry"
+              exit 1
+            }
+            set arrival [get_property [lindex [get_property $path points] end] arrival]
+            puts $channel [format "arc %s %s %s %s %s %s %.5f %.5f" [get_full_name $port] $related $launch $load \
+                             $delay $transition [expr {$arrival - [sta::time_sta_ui $edge]}] \
+                             [get_property $port slew_${delay}_$transition]]
+          }
+        }
+      }
+    }
+  }
+}
+puts $channel end
+close $channel
+
+# ----------------------------------------------------------------------
+# Latest and earliest views
+# ----------------------------------------------------------------------
+
 # Supplies become pg_pins and the area becomes the outline's.
 set supplies {}
 foreach net [$block getNets] {
@@ -80,32 +141,37 @@ foreach net [$block getNets] {
 set die  [$block getDieArea]
 set area [expr {[$die dx] * [$die dy] / double([$block getDbUnitsPerMicron]) ** 2}]
 exec $::env(PYTHON) [file dirname [info script]]/handoff_liberty.py \
-  --library $::env(HANDOFF_LIBRARY) --area $area --supplies [join $supplies ,] $raw $::env(HANDOFF_LIBERTY) >@ stdout 2>@ stderr
+  --library $::env(HANDOFF_LIBRARY) --min-library $::env(HANDOFF_MIN_LIBRARY) --area $area \
+  --supplies [join $supplies ,] --arcs $arcs $raw $::env(HANDOFF_LIBERTY) $::env(HANDOFF_MIN_LIBERTY) \
+  >@ stdout 2>@ stderr
 
 # ----------------------------------------------------------------------
 # Read back
 # ----------------------------------------------------------------------
 
-# The written model must read and carry every signal port of the design.
-read_liberty $::env(HANDOFF_LIBERTY)
-set cell [get_lib_cells $::env(HANDOFF_LIBRARY)/$design]
-if {$cell eq ""} {
-  puts "handoff: $::env(HANDOFF_LIBERTY) has no cell $design"
-  exit 1
-}
-set missing {}
-set ports 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
+# Both views must read and carry every signal port of the design.
+foreach liberty [list $::env(HANDOFF_LIBERTY) $::env(HANDOFF_MIN_LIBERTY)] \
+        library [list $::env(HANDOFF_LIBRARY) $::env(HANDOFF_MIN_LIBRARY)] {
+  read_liberty $liberty
+  set cell [get_lib_cells -quiet $library/$design]
+  if {$cell eq ""} {
+    puts "handoff: $liberty has no cell $library/$design"
+    exit 1
   }
-  incr ports
-  if {[$cell find_liberty_port [$bterm getName]] eq "NULL"} {
-    lappend missing [$bterm getName]
+  set missing {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr ports
+    if {[$cell find_liberty_port [$bterm getName]] eq "NULL"} {
+      lappend missing [$bterm getName]
+    }
   }
+  if {[llength $missing]} {
+    puts "handoff: [file tail $liberty] lacks [llength $missing] ports, first [lindex $missing 0]"
+    exit 1
+  }
+  puts "[file tail $liberty]: $ports signal ports, read back"
 }
-if {[llength $missing]} {
-  puts "handoff: the model lacks [llength $missing] ports, first [lindex $missing 0]"
-  exit 1
-}
-puts "[file tail $::env(HANDOFF_LIBERTY)]: $ports signal ports, read back"

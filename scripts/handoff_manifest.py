@@ -59,7 +59,8 @@ def expected_views(design):
         views.append((f"{design}.{corner}.spef", "extracted parasitics", corner, ""))
     for mode in MODES:
         for corner in CORNERS:
-            views.append((f"{design}.{mode}.{corner}.lib", "timing model", corner, mode))
+            views.append((f"{design}.{mode}.{corner}.lib", "timing model, latest arcs (-max)", corner, mode))
+            views.append((f"{design}.{mode}.{corner}.min.lib", "timing model, earliest arcs (-min)", corner, mode))
     for mode in MODES:
         for corner in CORNERS:
             views.append((f"{design}.{mode}.{corner}.sdc", "constraints", corner, mode))
@@ -187,8 +188,12 @@ def main():
         "  set_driving_cell. Its arcs carry the clock insertion and no port driver.",
         "  write_timing_model leaves the derates out (5% on cells and nets, 10% on the",
         "  SRAMs), so the SoC derates the block's arcs as it derates its own cells.",
-        "* Each output has one arc, its latest, so the view's minimum output delay is",
-        "  its maximum. liberty_compare.txt sets each view against the flat block.",
+        "* Each mode and corner has a latest model (.lib, for read_liberty -max) and an",
+        "  earliest one (.min.lib, for read_liberty -min) of the same cell and input checks.",
+        "  Their output arcs were timed on the flat block with the SPEF at each load of the",
+        "  table, so they carry the output net's wire delay. A table's index is the pin's",
+        "  capacitance, the block's own output net, plus the SoC load, which the constraints",
+        "  set to 10 fF. liberty_compare.txt sets each pair against the flat block.",
         "* scan_en and scan_mode have no arcs in either model, because each mode holds",
         "  them by case analysis. The reset pins carry only the setup arc of their",
         "  one-period bound, and no hold arc (exceptions.txt).",
@@ -216,11 +221,11 @@ def main():
         "",
         "Files",
         "",
-        f"{'file':<26} {'bytes':>11}  {'sha256':<64}  {'corner':<6} {'mode':<11} contents",
+        f"{'file':<30} {'bytes':>11}  {'sha256':<64}  {'corner':<6} {'mode':<11} contents",
     ]
     for name, contents, corner, mode in views:
         size = (args.out / name).stat().st_size
-        text.append(f"{name:<26} {size:>11}  {sums[name]}  {corner or '-':<6} {mode or '-':<11} {contents}")
+        text.append(f"{name:<30} {size:>11}  {sums[name]}  {corner or '-':<6} {mode or '-':<11} {contents}")
     (args.out / "MANIFEST").write_text("\n".join(text) + "\n")
     print(f"MANIFEST: {len(views)} views, {band}")
 
