@@ -102,6 +102,15 @@ placed and clock-tree databases of that run.
    * - ``scripts/handoff_compare.tcl`` (release-1.1 hand-off)
      - the SS view given as the FF view; the shift FF view as the func FF view; the LEF missing; ``csr_irq`` taken out of the view; a sign-off script without its Liberty list
      - FAIL ("view hawkbit_tac.func.FF.lib holds library hawkbit_tac_func_SS", 24 findings; "holds library hawkbit_tac_shift_FF"; "missing input"; "the view lacks 1 LEF pins, first csr_irq"; "no Liberty list"), exit 1
+   * - ``scripts/band_trace.tcl``
+     - a SPEF path that does not exist
+     - TRACE FAIL ("cannot read .../missing.spef"), exit 1
+   * - ``flow/scripts/eco.tcl``
+     - an input database that does not exist
+     - "eco: STOP cannot read .../missing.odb", exit 1, and the ORFS run fails
+   * - ``flow/scripts/eco_check.tcl`` (run eco-2)
+     - a table of the routed database with a line of two fields added
+     - "eco_check: STOP unparsed line in .../bad_before.tsv: u_bad.pin 1.0", exit 1
    * - ``scripts/handoff_compare.tcl``, earliest views (release-1.2 data)
      - the SS earliest view left out; the FF earliest view given as the SS one
      - FAIL ("missing input .../hawkbit_tac.func.SS.min.lib"; "view hawkbit_tac.func.SS.min.lib holds library hawkbit_tac_func_FF_min, not hawkbit_tac_func_SS_min", and 8 findings with SS hold slack up to 105 ps and minimum-delay output slack up to 263 ps off), exit 1; PASS within 0.4 ps with the views as written

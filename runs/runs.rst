@@ -43,6 +43,10 @@ estimates.
    lib-2       4       floorplan      n/a        n/a       n/a         n/a        n/a       15,240         complex xp gates only; start 55.30%
    cts-1       4       global route   +1.1       0         +12.0       0          not run   n/a            SRAM clock raised; 1,147 hold buffers
    release-1.2 4       sign-off       0.0        0         +5.3        0          0         15,692         release 1.2; band 189.5 ps; release_1_2.rst
+   cts-2       4       tree swap      n/a        n/a       n/a         not run    not run   n/a            er_s8 clock +23.3 ps; release_1_3.rst
+   rec-1       4       placement      n/a        n/a       n/a         not run    not run   n/a            recovery slew pass, 52 set back
+   eco-1       4       ECO (stopped)  n/a        n/a       n/a         not read   not run   n/a            drive changes; full reroute, stopped
+   eco-2       4       ECO            +27.8      0         +5.3        0          0 (route) n/a            release-1.2 routed; band 142.3 ps
    =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
@@ -84,3 +88,13 @@ floorplan), and run cts-1 took rel-1.1r's placed database through the
 clock tree and global route with the SRAM clock buffers fed one level
 higher. All four are recorded in ``release_1_2.rst``, whose run
 release-1.2 is the clean clone of the release.
+
+Runs cts-2, rec-1, eco-1 and eco-2 started from release-1.2's databases:
+cts-2 took its placement through the clock tree with the delayed
+``er_s8`` clock, rec-1 repeated its placement recovery with the slew
+pass, and eco-1 and eco-2 applied the timing ECO to its routed database,
+with drive changes (stopped in the detailed router) and without them.
+The WNS and hold of eco-2 are the ECO's own figures at SS and FF on the
+sign-off extraction in mode func. Run cts-2 was stopped after the band
+swap of the tree stage.
+All four are recorded in ``release_1_3.rst``.

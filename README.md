@@ -131,11 +131,13 @@ edges, floorplan and chains, hold buffers by class, a scan census and
 shift through every chain, the same shift with SDF delays at SS and FF,
 and a four-state reset simulation. The target fails when either fails,
 as it does now on the band record. Single stages run with `make synth`,
-`floorplan`, `place`, `cts`, `grt`, `route` and `final`; a stage is redone
-when the content of its inputs changes. `place` and `cts` end with the
-band swap (`flow/scripts/band_vt.tcl`) and the leakage and area recovery
-(`flow/scripts/recover.tcl`), and fill after detailed routing has a key
-of its own. The stages of release-1.2 took about 100 minutes on
+`floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `final`; a stage is
+redone when the content of its inputs changes. `place` and `cts` end with
+the band swap (`flow/scripts/band_vt.tcl`) and the leakage and area
+recovery (`flow/scripts/recover.tcl`). After detailed routing, the timing
+ECO (`flow/scripts/eco.tcl`, settings in `flow/eco.mk`) acts on the
+routed database with the sign-off extraction and writes `5_3_eco.odb`,
+on which the fill is placed; ECO and fill have keys of their own. The stages of release-1.2 took about 100 minutes on
 seven threads (46 of them in detailed routing and 24 in the swap and
 recovery stages), the sign-off command about 11 minutes and the records
 about 35, most of it the SDF shift.
@@ -159,7 +161,7 @@ make's command line, which would enter the stage keys):
 |---|---|
 | layout | `hawkbit_tac.gds` |
 | abstract | `hawkbit_tac.lef` (pins by edge, supply pins on M9, M1 to M7 blocked) |
-| timing | `hawkbit_tac.{func,shift}.{SS,TT,FF}.lib`, each corner written in a session of its own |
+| timing | `hawkbit_tac.{func,shift}.{SS,TT,FF}.lib` (latest arcs, `read_liberty -max`) and `.min.lib` beside each (earliest arcs, `-min`), each corner written in a session of its own |
 | netlist | `hawkbit_tac.v`, and `hawkbit_tac.pg.v` with supply pins |
 | parasitics | `hawkbit_tac.{SS,TT,FF}.spef` (one set of RC rules, so the three are equal) |
 | constraints | `hawkbit_tac.{func,shift}.{SS,TT,FF}.sdc` with the mean clock arrivals as numbers, `exceptions.txt` |
