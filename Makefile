@@ -47,7 +47,7 @@ PLACE_INPUTS        := flow/scripts/place_repair.tcl $(VT_INPUTS)
 CTS_INPUTS          := flow/stages.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl $(VT_INPUTS)
 GRT_INPUTS          := flow/stages.mk
 ROUTE_INPUTS        := flow/stages.mk
-ECO_INPUTS          := flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_check.tcl scripts/band_stages.tcl \
+ECO_INPUTS          := flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_check.tcl scripts/band_stages.tcl \
                        constraints/func.sdc constraints/shift.sdc
 FILL_INPUTS         := flow/fill.mk flow/config.mk flow/stages.mk flow/scripts/fill.tcl
 FINAL_INPUTS        := flow/stages.mk flow/scripts/layer_rc.tcl
@@ -107,21 +107,24 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
 	$(ORFS) do-5_2_route
 
 # The timing ECO acts on the routed database with the sign-off
-# extraction and writes a database of its own, which the fill reads.
-# The ECO times mode func itself. Mode shift is held to the same floors
-# by eco_check.tcl, from a table of the routed database and one of the
-# ECO database, and a miss removes the ECO database.
-ECO_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl TAC_CHECK_SDC=$(CURDIR)/constraints/shift.sdc
+# extraction and writes its moves, which a session of its own puts on
+# the routed database. The fill reads the result. The ECO times mode
+# func itself, and mode shift is held to the same floors by
+# eco_check.tcl, from a table of the routed database and one of the ECO
+# database. A miss removes the ECO database.
+ECO_FILES = TAC_ECO_INPUT=$(abspath $(RESULTS))/5_2_route.odb TAC_ECO_SWAPS=$(abspath $(RESULTS))/5_3_eco.swaps.tsv \
+            TAC_ECO_SPEF=$(abspath $(RESULTS))/5_3_eco.spef TAC_ECO_OUTPUT=$(abspath $(RESULTS))/5_3_eco.odb
+ECO_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl TAC_CHECK_SDC=$(CURDIR)/constraints/shift.sdc \
+            TAC_CHECK_SPEF=$(abspath $(RESULTS))/5_3_eco.spef
 
 eco: $(RESULTS)/5_3_eco.odb
 $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(KEYS)/eco.key
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
-	    TAC_ECO_INPUT=$(abspath $(RESULTS))/5_2_route.odb TAC_ECO_OUTPUT=$(abspath $(RESULTS))/5_3_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco $(ECO_FILES)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply $(ECO_FILES)
 	$(ECO_CHECK) RUN_LOG_NAME_STEM=5_3_eco_shift_before TAC_CHECK_ODB=$(abspath $(RESULTS))/5_2_route.odb \
-	    TAC_CHECK_SPEF=$(abspath $(RESULTS))/5_3_eco.before.spef TAC_CHECK_TABLE=$(abspath $(RESULTS))/5_3_eco_shift_before.tsv \
-	    || { rm -f $@; exit 1; }
+	    TAC_CHECK_TABLE=$(abspath $(RESULTS))/5_3_eco_shift_before.tsv || { rm -f $@; exit 1; }
 	$(ECO_CHECK) RUN_LOG_NAME_STEM=5_3_eco_shift TAC_CHECK_ODB=$(abspath $(RESULTS))/5_3_eco.odb \
-	    TAC_CHECK_SPEF=$(abspath $(RESULTS))/5_3_eco.spef TAC_CHECK_TABLE=$(abspath $(RESULTS))/5_3_eco_shift.tsv \
+	    TAC_CHECK_TABLE=$(abspath $(RESULTS))/5_3_eco_shift.tsv \
 	    TAC_CHECK_BEFORE=$(abspath $(RESULTS))/5_3_eco_shift_before.tsv || { rm -f $@; exit 1; }
 
 # Fill reads flow/fill.mk, which adds the SLVT fill to the settings.

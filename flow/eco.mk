@@ -10,10 +10,7 @@
 export TAC_ECO_FLOOR               ?= 125
 export TAC_ECO_TOP                 ?= 270
 export TAC_ECO_HOLD_FLOOR          ?= 12
-export TAC_ECO_UPSIZE_FANOUT       ?= 8
 
-# Drive changes are off. A new drive moves pins, and the incremental
-# detailed route that follows went over the whole block again (still at
-# half of its first pass after 8.5 minutes, at 26 GB). Flavour swaps keep
-# footprint and pins and need no routing.
-export TAC_ECO_DRIVES              ?= 0
+# Only flavour swaps are made, which keep footprint, pins and wires. A
+# drive change moved pins, and the incremental detailed route after it
+# went over the whole block again (run eco-1).

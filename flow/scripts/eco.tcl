@@ -22,14 +22,12 @@ proc stop {message} {
 }
 
 set input_odb  [setting TAC_ECO_INPUT]
-set output_odb [setting TAC_ECO_OUTPUT]
+set spef       [setting TAC_ECO_SPEF]
 set floor      [setting TAC_ECO_FLOOR]
 set top        [setting TAC_ECO_TOP]
 set hold_floor [setting TAC_ECO_HOLD_FLOOR]
 set slvt_cap   [setting TAC_SLVT_CAP]
-set upsize_fanout [setting TAC_ECO_UPSIZE_FANOUT]
-set drive_moves   [setting TAC_ECO_DRIVES]
-set dont_use   [setting DONT_USE_CELLS]
+set swap_list  [setting TAC_ECO_SWAPS]
 set slew_limit [setting TAC_REPAIR_SLEW]
 set started    [clock seconds]
 if {![file readable $input_odb]} {
@@ -57,34 +55,23 @@ set tech  [$db getTech]
 # Sign-off extraction
 # ----------------------------------------------------------------------
 
-# Same rules and via resistances as the sign-off extraction. The
-# database keeps its own via values, which are put back before writing.
+# Same rules and via resistances as the sign-off extraction
 set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-set saved_ohms {}
 dict for {name ohms} $cut_ohms {
-  set layer [$tech findLayer $name]
-  dict set saved_ohms $name [$layer getResistance]
-  $layer setResistance $ohms
+  [$tech findLayer $name] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-set rules [setting PLATFORM_DIR]/rcx_patterns.rules
-set spef_before [file rootname $output_odb].before.spef
-set spef        [file rootname $output_odb].spef
-
-proc extract {label file} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $file
-  foreach corner {slow fast} {
-    read_spef -corner $corner $file
-  }
-  puts "eco: $label extracted"
-}
+extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+write_spef $spef
 
 cd $project_dir
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-extract "routed database" $spef_before
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "eco: [file tail $input_odb] extracted to [file tail $spef]"
 
 # ----------------------------------------------------------------------
 # Endpoints and stages
@@ -207,44 +194,6 @@ proc master_as {inst suffix} {
   $::db findMaster $name
 }
 
-proc kept_from_flow {name} {
-  foreach pattern $::dont_use {
-    if {$pattern ne "*_ASAP7_75t_SL" && [string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc drive_value {text} {
-  regsub {^p} $text {0p} text
-  return [string map {p .} $text]
-}
-
-# Other drives of the same function and flavour that the flow may use,
-# as {drive master}, smallest first.
-proc drives {inst} {
-  set pattern {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(R|L|SL)$}
-  if {![regexp $pattern [[$inst getMaster] getName] -> function drive fast suffix]} {
-    return {}
-  }
-  set found {}
-  foreach lib [$::db getLibs] {
-    foreach other [$lib getMasters] {
-      if {[regexp $pattern [$other getName] -> other_function other_drive other_fast other_suffix]
-          && $other_function eq $function && $other_suffix eq $suffix && ![kept_from_flow [$other getName]]} {
-        lappend found [list [drive_value $other_drive] [$other getName] $other]
-      }
-    }
-  }
-  lmap entry [lsort -real -index 0 [lsort -index 1 $found]] { list [lindex $entry 0] [lindex $entry 2] }
-}
-
-proc drive_of {inst} {
-  regexp {x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_} [[$inst getMaster] getName] -> drive
-  drive_value $drive
-}
-
 set slvt_count 0
 foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_SL$} [[$inst getMaster] getName]] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
@@ -276,16 +225,6 @@ proc swap {inst master} {
   } elseif {![regexp {_ASAP7_75t_SL$} [$master getName]] && [regexp {_ASAP7_75t_SL$} $before]} {
     incr ::slvt_count -1
   }
-}
-
-proc fanout_of {inst} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      incr count [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-    }
-  }
-  return $count
 }
 
 proc path_cells {path} {
@@ -359,7 +298,7 @@ proc moved_fanin {pin direction} {
       if {[dict exists $::original $name]} {
         set from [dict get $::original $name]
         set to   [[$inst getMaster] getName]
-        set faster [expr {[rank $to] > [rank $from] || ([rank $to] == [rank $from] && [faster_drive $from $to])}]
+        set faster [expr {[rank $to] > [rank $from]}]
         if {$from ne $to && (($direction eq "faster") == $faster)} {
           dict set found $name $inst
         }
@@ -375,12 +314,6 @@ proc moved_fanin {pin direction} {
     }
   }
   dict values $found
-}
-
-proc faster_drive {from to} {
-  regexp {x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_} $from -> a
-  regexp {x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_} $to -> b
-  expr {[drive_value $b] > [drive_value $a]}
 }
 
 # Endpoints below their floor, as {name side slack floor}.
@@ -441,9 +374,8 @@ proc restore_floors {} {
 # ----------------------------------------------------------------------
 
 # Each round takes the cells on a low stage's paths below the floor one
-# flavour faster (RVT to LVT, else LVT to SLVT within the cap), and a
-# driver of TAC_ECO_UPSIZE_FANOUT loads or more to the next drive. A
-# stage whose round gains nothing is set back and drops out.
+# flavour faster (RVT to LVT, else LVT to SLVT within the cap). A stage
+# whose round gains nothing is set back and drops out.
 set path_count  [setting TAC_ECO_PATHS 40]
 set round_limit [setting TAC_ECO_ROUNDS 8]
 set active {}
@@ -476,17 +408,6 @@ while {[llength $active] && $round < $round_limit} {
           swap $inst [master_as $inst SL]
           dict incr counts "to SLVT"
         }
-        if {$drive_moves && ![is_sequential [$inst getMaster]] && [fanout_of $inst] >= $upsize_fanout} {
-          set drive [drive_of $inst]
-          foreach choice [drives $inst] {
-            lassign $choice value master
-            if {$value > $drive} {
-              swap $inst $master
-              dict incr counts "upsized"
-              break
-            }
-          }
-        }
         if {[$inst getMaster] ne $entry} {
           dict set undo $name [list $inst $entry]
         }
@@ -514,10 +435,9 @@ set floor_undone [restore_floors]
 # Top stages
 # ----------------------------------------------------------------------
 
-# Cells on the paths of a stage above the top go back to RVT and then to
-# smaller drives, one trial at a time, as long as every path through the
-# cell keeps the top plus a guard and its net stays within the repair
-# slew. Nothing is added.
+# Cells on the paths of a stage above the top go back to RVT, one trial
+# at a time, as long as every path through the cell keeps the top plus a
+# guard and its net stays within the repair slew. Nothing is added.
 set guard [setting TAC_ECO_TOP_GUARD 3]
 foreach stage $band_arithmetic {
   if {[stage_worst $stage] <= $top} {
@@ -552,20 +472,6 @@ foreach stage $band_arithmetic {
         }
       }
     }
-    set drive [drive_of $inst]
-    foreach choice [expr {$drive_moves ? [lreverse [drives $inst]] : {}}] {
-      lassign $choice value master
-      if {$value >= $drive || [$master getWidth] > [[$inst getMaster] getWidth]} {
-        continue
-      }
-      set previous [$inst getMaster]
-      swap $inst $master
-      if {[cell_slack $inst] < $top + $guard || [output_slew $inst] > $slew_limit} {
-        swap $inst $previous
-        break
-      }
-      set drive $value
-    }
     if {[$inst getMaster] ne $entry_master} {
       incr moved
     }
@@ -576,95 +482,13 @@ foreach stage $band_arithmetic {
 set top_undone [restore_floors]
 
 # ----------------------------------------------------------------------
-# Placement and incremental routing
-# ----------------------------------------------------------------------
-
-# A flavour swap keeps the footprint and pins, so only a new drive is
-# placed and routed again. The router must see the change, so those
-# cells go back to their entry masters until it has started.
-set resized {}
-dict for {name from} $original {
-  set inst [$block findInst $name]
-  set to [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_(R|L|SL)$} $from {} from_base
-  regsub {_ASAP7_75t_(R|L|SL)$} $to {} to_base
-  if {$from_base ne $to_base} {
-    dict set resized $name [list $inst [$inst getMaster]]
-  }
-}
-
-proc count_violations {report} {
-  if {![file readable $report]} {
-    stop "cannot read the route report $report"
-  }
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
-set drc_before [count_violations [setting REPORTS_DIR]/5_route_drc.rpt]
-set drc_after  $drc_before
-if {[dict size $resized]} {
-  dict for {name entry} $resized {
-    [lindex $entry 0] swapMaster [$db findMaster [dict get $original $name]]
-  }
-  set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-  global_route -start_incremental
-  dict for {name entry} $resized {
-    [lindex $entry 0] swapMaster [lindex $entry 1]
-  }
-
-  # Unchanged cells are locked, so that only the new drives move.
-  set status {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $resized [$inst getName]] && [$inst isPlaced]} {
-      dict set status [$inst getName] [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {name placement} $status {
-    [$block findInst $name] setPlacementStatus $placement
-  }
-  check_placement
-
-  set nets {}
-  dict for {name entry} $resized {
-    foreach iterm [[lindex $entry 0] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  set report [setting REPORTS_DIR]/5_3_eco_drc.rpt
-  detailed_route -output_drc $report -verbose 1
-  set drc_after [count_violations $report]
-  puts "eco: [dict size $resized] cells resized, [dict size $nets] nets routed again, route violations $drc_before to $drc_after"
-  if {$drc_after > $drc_before} {
-    stop "the incremental route left $drc_after violations against $drc_before before the ECO"
-  }
-  extract "ECO database" $spef
-} else {
-  file copy -force $spef_before $spef
-}
-
-# ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 
 set misses [below_floor]
 if {[llength $misses]} {
   lassign [lindex $misses 0] name side slack limit
-  stop [format "%d endpoints below their floor after routing, first %s %s %.1f ps against %.1f ps" \
+  stop [format "%d endpoints below their floor after the moves, first %s %s %.1f ps against %.1f ps" \
           [llength $misses] $name [expr {$side eq "max" ? "setup" : "hold"}] $slack $limit]
 }
 
@@ -674,14 +498,7 @@ dict for {name from} $original {
   if {$from eq $to} {
     continue
   }
-  regsub {_ASAP7_75t_(R|L|SL)$} $from {} from_base
-  regsub {_ASAP7_75t_(R|L|SL)$} $to {} to_base
-  if {[flavour_of $from] ne [flavour_of $to]} {
-    dict incr kinds "[flavour_of $from]VT to [flavour_of $to]VT"
-  }
-  if {$from_base ne $to_base} {
-    dict incr kinds [expr {[faster_drive $from $to] ? "larger drive" : "smaller drive"}]
-  }
+  dict incr kinds "[flavour_of $from]VT to [flavour_of $to]VT"
 }
 
 puts ""
@@ -721,12 +538,22 @@ foreach side {max min} label {setup hold} {
   }
   puts [format "worst %-5s            %.1f to %.1f ps (func, SS and FF)" $label $worst_before $worst_after]
 }
-puts [format "eco: band %.1f ps (%s) to %.1f ps (%s), %.1f ps; route violations %d to %d" \
-        [lindex $low 1] [lindex $low 0] [lindex $high 1] [lindex $high 0] [expr {[lindex $high 1] - [lindex $low 1]}] \
-        $drc_before $drc_after]
+puts [format "eco: band %.1f ps (%s) to %.1f ps (%s), %.1f ps" \
+        [lindex $low 1] [lindex $low 0] [lindex $high 1] [lindex $high 0] [expr {[lindex $high 1] - [lindex $low 1]}]]
 
-dict for {name ohms} $saved_ohms {
-  [$tech findLayer $name] setResistance $ohms
+# The extraction rewrites the wires of the session's database, and a
+# database written from it lost 15 M2 shapes in the GDS in run
+# release-1.3. So only the moves are written here, and eco_apply.tcl
+# puts them on the routed database in a session of its own. A flavour
+# swap keeps footprint, pins and wires, so the extraction stays valid.
+set channel [open $swap_list w]
+set count 0
+dict for {name from} $original {
+  set to [[[$block findInst $name] getMaster] getName]
+  if {$from ne $to} {
+    puts $channel "$name\t$from\t$to"
+    incr count
+  }
 }
-write_db $output_odb
-puts "eco: [file tail $output_odb] written in [expr {[clock seconds] - $started}] s"
+close $channel
+puts "eco: $count moves written to [file tail $swap_list] in [expr {[clock seconds] - $started}] s"
