@@ -510,15 +510,15 @@ route and speed its paths past what the recovery read.
 A timing ECO stage follows detailed routing, before fill. It extracts
 the routed database with the sign-off rules and times mode func at SS
 and FF. Arithmetic stages below 125 ps get faster cells on their worst
-paths (RVT to LVT, LVT to SLVT within the cap, and the next drive for a
-gate with eight or more loads). Stages above 270 ps give slack back by
-recovery alone (RVT and smaller drives), never by added cells or load.
+paths (RVT to LVT, LVT to SLVT within the cap). Stages above 270 ps give
+slack back by recovery alone (back to RVT), never by added cells or load.
 No endpoint may end below the lower of its slack before the ECO and the
-floor (125 ps for setup, 12 ps for hold), in mode func or shift, and the
-route may not gain a violation. Moves that break a floor are undone. A
-new drive is placed and its nets are routed again incrementally, and the
-result is extracted again before the checks. The stage writes
-``5_3_eco.odb``, which the fill reads.
+floor (125 ps for setup, 12 ps for hold), in mode func or shift. Moves
+that break a floor are undone. Only flavour swaps are made, which keep
+footprint, pins and wires, so no routing follows and the extraction
+stays valid. The moves are put on the routed database in a session of
+their own, because the extraction rewrites the wires of the database
+that it reads. The stage writes ``5_3_eco.odb``, which the fill reads.
 
 .. include:: units/stages.rst
 

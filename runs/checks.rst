@@ -108,6 +108,9 @@ placed and clock-tree databases of that run.
    * - ``flow/scripts/eco.tcl``
      - an input database that does not exist
      - "eco: STOP cannot read .../missing.odb", exit 1, and the ORFS run fails
+   * - ``flow/scripts/eco_apply.tcl`` (release-1.3 data)
+     - a move whose entry master is not the instance's
+     - "eco_apply: STOP _067111_ is INVx1_ASAP7_75t_L, not INVx1_ASAP7_75t_R", exit 1
    * - ``flow/scripts/eco_check.tcl`` (run eco-2)
      - a table of the routed database with a line of two fields added
      - "eco_check: STOP unparsed line in .../bad_before.tsv: u_bad.pin 1.0", exit 1

@@ -193,21 +193,26 @@ the lower of its slack before and 125 ps for setup, or 12 ps for hold.
   on tables of the routed and the ECO database. A miss removes
   ``5_3_eco.odb``.
 
-The ECO writes ``5_3_eco.odb``, and ``flow/scripts/fill.tcl`` places the
-fill on it. The stage has a key of its own and is rebuilt by ``make
-signoff``.
+The ECO session writes only its moves (``5_3_eco.swaps.tsv``) and the
+SPEF. ``flow/scripts/eco_apply.tcl`` then puts the moves on
+``5_2_route.odb`` in a session of its own and writes ``5_3_eco.odb``,
+after checking each instance's master and that the new master keeps the
+footprint. The fill (``flow/scripts/fill.tcl``) is placed on that
+database. The stage has a key of its own and is rebuilt by ``make
+signoff``. The split was made after the first build of release 1.3 (see
+section 3.1).
 
 The first version also gave a driver of eight or more loads on a floor
 path the next drive, placed it with every other cell locked, and routed
 its nets again incrementally. On release-1.2's routed database (run
 eco-1) the detailed router took up the whole block again and was still
 in the first half of its first pass after 8.5 minutes, at 26 GB, when it
-was stopped. A flavour swap keeps the footprint and the pins, so it
-needs no routing. Drive changes are therefore off (``TAC_ECO_DRIVES =
-0``). The code that places and routes them stays, and it stops the stage
-if the router leaves more violations than the routed database had.
+was stopped. A flavour swap keeps the footprint, the pins and the wires,
+so it needs no routing and the extraction before the moves stays valid
+after them. Drive changes were therefore taken out of the ECO.
 
-Run eco-2 applied the ECO as released to release-1.2's routed database.
+Run eco-2 applied the first version, with drive changes off, to
+release-1.2's routed database.
 
 .. code-block:: text
 
@@ -222,5 +227,107 @@ Run eco-2 applied the ECO as released to release-1.2's routed database.
    worst setup            27.8 to 27.8 ps (func, SS and FF)
    worst hold             5.3 to 5.3 ps (func, SS and FF)
    eco: band 125.4 ps (er_s8) to 267.6 ps (sl_s8), 142.3 ps; route violations 0 to 0
-   eco: 5_3_eco.odb written in 153 s
    eco_check: PASS, 14281 checks of 27856 endpoints keep their floors (shift.sdc, SS and FF)
+
+3. Run release-1.3
+==================
+
+3.1 Build
+---------
+
+Run release-1.3 is a clean clone of commit 2d231e2 with the lock beside
+it, built by ``make signoff`` at NUM_CORES = 7. The recovery slew pass
+set back 52 cells at placement and 21 after the tree. The tree was the
+same as release-1.2's, and the ``er_s8`` step gave one level:
+
+.. code-block:: text
+
+   cts_budgets: 113 er_s8 registers
+   cts_budgets: er_s8 clock level 1 on 14 leaves, median arrival 390.9 ps (tree 367.6, target 397.6)
+
+The first sign-off run failed LVS on this build:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 330 s
+         fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS: on M2 at 91.194 20.943 um, ...
+
+The five named places are at unchanged RVT flops. The ECO session had
+written its database after the extraction, which rewrites the wires: the
+routed database holds 3,271,931 wire entries and the ECO database
+602,391, and 15 M2 shapes of it did not reach the GDS. The ECO now
+writes only its moves and applies them in a session of its own (section
+2.3, commit 5de47c5). The clone took that commit by ``git pull`` and was
+built again from the ECO stage, whose key alone had changed, and its
+moves gave the same 88 swaps and the same band. The routed database
+keeps its 3,271,931 wire entries through the ECO.
+
+3.2 Estimate against extraction
+-------------------------------
+
+The trace of section 1 was repeated on the databases of release-1.3. The
+following table gives the worst slack of each arithmetic stage (ps) with
+the skew of its worst path, on the placement estimate after the tree and
+after routing, on the sign-off rules' extraction of the routed database,
+and on the ECO database. The last two columns are the ECO's own
+extractions.
+
+.. table::
+
+   ======== ================ ================ ================ ================
+   Stage    4_3 estimate     5_2 estimate     5_2 extracted    5_3_eco extracted
+   ======== ================ ================ ================ ================
+   bl_s0    142.1 (+2.5)     142.1 (+2.5)     132.3 (+4.3)     132.3 (+4.3)
+   bl_s1    163.3 (-0.4)     163.3 (-0.4)     160.7 (-1.9)     160.7 (-1.9)
+   bl_s2    151.6 (+10.8)    151.6 (+10.8)    147.0 (+6.9)     147.0 (+6.9)
+   bl_s4    142.7 (-2.1)     142.7 (-2.1)     145.5 (+1.2)     145.5 (+1.2)
+   eq_s6    141.1 (+1.6)     141.1 (+1.6)     117.4 (-7.3)     128.0 (-13.2)
+   eq_s7    140.1 (-2.4)     140.1 (-2.4)     145.4 (-11.1)    145.4 (-11.1)
+   sl_s8    245.9 (-1.0)     245.9 (-1.0)     245.3 (-0.6)     245.3 (-0.6)
+   er_s8    92.6 (-4.4)      92.7 (-4.4)      95.5 (-7.5)      132.3 (-2.7)
+   er_s9    140.7 (-21.1)    140.7 (-21.1)    139.0 (-21.3)    139.0 (-21.3)
+   er_s10   165.5 (-0.9)     165.5 (-0.9)     168.4 (-1.4)     168.4 (-1.4)
+   er_s12   154.8 (+4.2)     154.8 (+4.2)     156.3 (+2.1)     156.3 (+2.1)
+   er_s13   177.7 (+0.1)     177.7 (+0.1)     186.1 (-0.6)     186.1 (-0.6)
+   rs_s11   142.1 (-6.8)     142.1 (-6.8)     130.8 (-7.4)     130.8 (-7.4)
+   rs_s12   146.9 (+10.8)    146.9 (+10.8)    154.7 (+12.9)    154.7 (+12.9)
+   rs_s13   140.9 (+1.6)     140.9 (+1.6)     134.1 (+2.1)     134.1 (+2.1)
+   rs_s14   184.3 (-0.8)     184.3 (-0.8)     176.3 (-1.4)     176.3 (-1.4)
+   lane_s0  145.7 (-30.7)    145.7 (-30.7)    154.7 (-31.2)    154.7 (-31.2)
+   lane_s1  152.7 (+1.8)     152.7 (+1.8)     151.4 (+3.1)     151.4 (+3.1)
+   lane_s2  144.0 (-1.3)     144.0 (-1.3)     134.2 (+0.0)     134.2 (+0.0)
+   lane_s3  143.1 (+0.3)     143.1 (+0.3)     132.6 (+0.8)     132.6 (+0.8)
+   ======== ================ ================ ================ ================
+
+Nothing changed between the tree stage and detailed routing on the same
+estimate, where ``sl_s8`` had gained 44.1 ps in release-1.2. ``sl_s8``
+reads 245.9 ps on the estimate and 245.3 ps extracted, against 200.9 and
+267.6 ps in release-1.2, and ``er_s8`` 92.6 and 95.5 ps. The estimate
+still reads ``eq_s6`` 23.7 ps high and the lanes' last two stages about
+10 ps high, as in release-1.2, and the cause of that was not traced. The
+ECO reads the extraction, so that difference does not reach the band.
+The FF hold of the ``er_s8`` registers is 20.4 ps after the ECO (12.2 ps
+on the tree-stage estimate), and of ``er_s9`` 19.4 ps.
+
+3.3 Timing ECO
+--------------
+
+The ECO of run release-1.3 gave the following lines.
+
+.. code-block:: text
+
+   eco: eq_s6     117.4 to  128.0 ps, round 1, 4 to SLVT, 20 to LVT
+   eco: er_s8      95.5 to  115.2 ps, round 1, 33 to SLVT, 4 to LVT
+   eco: er_s8     115.2 to  132.3 ps, round 2, 6 to LVT, 21 to SLVT
+   LVT to SLVT                 58
+   RVT to LVT                  30
+   set back for floors          0
+   SLVT cells                 291 of 69341 logic cells, cap 20%
+   worst setup            20.4 to 20.4 ps (func, SS and FF)
+   worst hold             4.1 to 4.1 ps (func, SS and FF)
+   eco: band 128.0 ps (eq_s6) to 245.3 ps (sl_s8), 117.3 ps
+   eco: 88 moves written to 5_3_eco.swaps.tsv in 135 s
+   eco_apply: 88 moves on 5_2_route.odb, 5_3_eco.odb written
+   eco_check: PASS, 14277 checks of 27856 endpoints keep their floors (shift.sdc, SS and FF)
+
+No stage lay above 270 ps, so the ECO made no recovery move.
