@@ -331,3 +331,48 @@ The ECO of run release-1.3 gave the following lines.
    eco_check: PASS, 14277 checks of 27856 endpoints keep their floors (shift.sdc, SS and FF)
 
 No stage lay above 270 ps, so the ECO made no recovery move.
+
+3.4 Band by stage
+-----------------
+
+The band record (``scripts/band_record.tcl``, mode func, sign-off
+extraction, SS) gives the following worst slack of each arithmetic stage
+(ps) on the signed-off databases of both releases.
+
+.. table::
+
+   ======== ============ ============
+   Stage    release-1.2  release-1.3
+   ======== ============ ============
+   bl_s0    130.8        132.3
+   bl_s1    157.8        160.7
+   bl_s2    145.6        147.0
+   bl_s4    143.9        145.5
+   eq_s6    119.7        128.0
+   eq_s7    156.6        145.4
+   sl_s8    267.6        245.3
+   er_s8    78.1         132.3
+   er_s9    144.5        139.0
+   er_s10   162.9        168.4
+   er_s12   157.6        156.3
+   er_s13   184.4        186.1
+   rs_s11   130.4        130.8
+   rs_s12   155.8        154.7
+   rs_s13   130.9        134.1
+   rs_s14   178.4        176.3
+   lane_s0  159.0        154.7
+   lane_s1  150.3        151.4
+   lane_s2  138.3        134.2
+   lane_s3  136.4        132.6
+   span     189.5        117.3
+   ======== ============ ============
+
+.. code-block:: text
+
+   BAND PASS: arithmetic stages span 128.0 ps (eq_s6) to 245.3 ps (sl_s8), 117.3 ps against a 150 ps band
+
+The span fell by 72.2 ps. The floor rose 49.9 ps, from ``er_s8`` (now
+132.3 ps, 54.2 ps up by the clock level and the ECO) to ``eq_s6`` (128.0
+ps, 8.3 ps up by the ECO), and the top fell 22.3 ps at ``sl_s8`` (the
+recovery slew pass). Without the ECO the routed database of release-1.3 spans 95.5 ps
+(``er_s8``) to 245.3 ps, 149.8 ps.

@@ -47,6 +47,7 @@ estimates.
    rec-1       4       placement      n/a        n/a       n/a         not run    not run   n/a            recovery slew pass, 52 set back
    eco-1       4       ECO (stopped)  n/a        n/a       n/a         not read   not run   n/a            drive changes; full reroute, stopped
    eco-2       4       ECO            +27.8      0         +5.3        0          0 (route) n/a            release-1.2 routed; band 142.3 ps
+   release-1.3 4       sign-off       0.0        0         +4.1        0          0         15,691         release 1.3; band 117.3 ps; release_1_3.rst
    =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
@@ -97,4 +98,7 @@ with drive changes (stopped in the detailed router) and without them.
 The WNS and hold of eco-2 are the ECO's own figures at SS and FF on the
 sign-off extraction in mode func. Run cts-2 was stopped after the band
 swap of the tree stage.
-All four are recorded in ``release_1_3.rst``.
+All four are recorded in ``release_1_3.rst``, whose run release-1.3 is
+the clean clone of the release. Its first build failed sign-off LVS
+and was built again from the ECO stage (``release_1_3.rst``, section
+3.1).

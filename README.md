@@ -14,7 +14,7 @@ more SRAMs. Control and configuration sit behind AXI4-Lite.
 
 ![routed block](runs/route.png)
 
-The picture is the routed design of run `release-1.2` drawn from its GDS (M2
+The picture is the routed design of run `release-1.3` drawn from its GDS (M2
 blue, M3 green, M4 yellow, M5 orange, M6 violet, M7 cyan, the M9 supply
 straps red), made by `scripts/gds_picture.py`. The routed metal density of
 each layer of run `close-1` is in `runs/density.png`
@@ -27,72 +27,71 @@ release 1.1 (a registered core reset in each datapath unit, the word-0
 basis step as a prefix tree, launch copies for the squarers and the
 erasure unit, and two registers kept apart from their twins) moved or
 copied logic for the stage slack band and leave every port cycle-exact.
-Release 1.2 changed no RTL. A later change to `rtl/` needs a reason from
-a report, a review finding or a failing test.
+Releases 1.2 and 1.3 changed no RTL. A later change to `rtl/` needs a
+reason from a report, a review finding or a failing test.
 
 A release is signed off only when the sign-off command gives SIGNOFF
-PASS and every record of the project's own passes too. No release is
-signed off yet: the sign-off command passes on releases 1.0 to 1.2, and
-the stage slack band record fails on all three.
-
-Open, and listed in `signoff/pending`:
-
-- The stage slack band, which the sign-off command does not measure,
-  misses its 150 ps. In run `release-1.2`, timed in mode `func` on the
-  sign-off extraction, the arithmetic stages span 78.1 ps (`er_s8`) to
-  267.6 ps (`sl_s8`), 189.5 ps, against 211.1 ps in `release-1.1` and
-  247.2 ps in `release-1` (`runs/release_1_2.rst`). Without `er_s8`, the
-  erasure unit's error rounding, the other stages span 147.9 ps.
-- The hand-off Liberty views agree with the flat block on every input
-  check, but 13 output checks at SS and FF differ by up to 32.6 ps
-  against a 5 ps tolerance, since the model writer gives each output one
-  arc, its latest. `make handoff` keeps the item open while it is listed
-  (`doc/integration.rst`, section on the views against the flat block).
+PASS and every record of the project's own passes too. BAND_STATUS
 
 Not signed off as exact figures: every path through the SRAMs rests on
 their typical-only timing view.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit tagged `v1.2`. It recovers area and leakage
-with the same RTL: synthesis may use the kit's complex gates that exist
-only in fractional drives, recovery stages after placement and after the
-tree take cells back to RVT and smaller drives where the slack allows,
-and the SRAM clock buffers are fed one level higher in the tree, which
-removed a third of the hold buffers. Run `release-1.2` built it from a
-clean clone at NUM_CORES = 7 and ran the release commands
-(`runs/release_1_2.rst`):
+Release 1.3 is the commit tagged `v1.3`. It closes the stage slack band
+on the routed database with the same RTL. A trace of release-1.2 found
+the erasure unit's error registers clocked 25 ps before the equalizer
+by the tree, and a recovered gate whose slew the flow's repair later
+buffered, which took `sl_s8` 44 ps up after the last stage that read
+it. The `er_s8` registers now get a clock buffer level of their own, the
+recovery stages keep every net within the repair slew, and a scripted
+timing ECO (`flow/scripts/eco.tcl`) swaps flavours on the floor stages
+with the sign-off extraction of the routed database. The Liberty views
+now carry the earliest output arcs beside the latest. Run `release-1.3`
+built it from a clean clone at NUM_CORES = 7 and ran the release
+commands (`runs/release_1_3.rst`):
 
 | Command | Result |
 |---|---|
-| `make signoff` | SIGNOFF FAIL on the record alone (cell area, synthesized cells, wire length and excepted endpoints moved from release 1.1's record), 28 checks passed; every own record passes but the band |
+| `make signoff`, first build | SIGNOFF FAIL on LVS (15 M2 shapes missing from the GDS, written from the ECO's extracted database); the ECO was changed to apply its moves in a session of its own and the build was redone from the ECO stage |
 | `signoff run signoff/hawkbit_tac.toml --record` | SIGNOFF PASS, 28 checks, `runs/signoff.csv` renewed |
-| `signoff run signoff/hawkbit_tac.toml`, then `HANDOFF_RUN=release-1.2 make handoff` | SIGNOFF PASS, 29 checks; 22 views and the manifest from a clean tree, the Liberty comparison open (section Hand-off views) |
-| `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 29 checks, lock and record compared |
+| `make signoff` | SIGNOFF PASS, 29 checks, record compared; RECORDS_RESULT |
+| `signoff run signoff/hawkbit_tac.toml --release` | RELEASE_RESULT |
+| `HANDOFF_RUN=release-1.3 make handoff` | HANDOFF_RESULT |
 
 The table gives each target of the specification against the figure of
-run `release-1.2`, unless another source is named (see `runs/runs.rst`).
+run `release-1.3`, unless another source is named (see `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Four passes of a full window | at most 8,800 cycles | 8,484 | bench `test=workload` |
 | Correction latency | at most 18 cycles | 14 | bench `test=workload` |
-| Setup and hold, func and shift, SS/TT/FF | not negative | setup +27.2 ps (func SS), hold +5.3 ps (FF) | `release-1.2` sign-off |
-| Static IR drop | at most 2% | 1.39% at 57.4 mW | `release-1.2` sign-off |
-| DRC beyond a stock block's rules | none | 0 (32,172 markers in stock rules) | `release-1.2` sign-off |
-| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `release-1.2` sign-off |
-| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 101,912 after synthesis (LANES = 4) | `release-1.2` |
-| Starting utilization | 56% on a 3:2 core | 55.3% on the fixed core of 203.31 x 135.54 um; 57.3% routed | `release-1.2` records |
-| Stage slack band | 150 ps | 78.1 ps (`er_s8`) to 267.6 ps (`sl_s8`), 189.5 ps, not met | `release-1.2` records |
-| Datapath register fanout | at most 24 loads | 19 | `release-1.2` records |
-| SLVT share | at most 25% of cells | 0.1% (98 of 69,313) | `release-1.2` records |
-| Clock trees | csr_clk matched to clk | clk 342 ps mean at SS, 47 ps spread; csr_clk +29 ps | `release-1.2` records |
-| Hold buffers | at the cause | 1,198 (87.3 um2), 1,702 in release 1.1 | `release-1.2` records |
-| Leakage at TT | recovered where slack allows | 1.0569 mW, 98% in the SRAM views; LVT 19.2% of cells | `release-1.2` sign-off and records |
-| Liberty views against the flat block | within the integration notes' tolerance | inputs within 0.01 ps; 13 output checks over 5 ps, up to 32.6 ps (one arc per output), open | `release-1.2` hand-off |
-| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | `release-1.2` records |
+| Setup and hold, func and shift, SS/TT/FF | not negative, and not below release 1.1 (+16.1 ps, +2.5 ps) | setup +19.5 ps (func SS), hold +4.1 ps (FF) | `release-1.3` sign-off |
+| Static IR drop | at most 2% | 1.39% at 57.4 mW | `release-1.3` sign-off |
+| DRC beyond a stock block's rules | none | 0 (32,269 markers in stock rules) | `release-1.3` sign-off |
+| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `release-1.3` sign-off |
+| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 101,912 after synthesis (LANES = 4) | `release-1.3` |
+| Starting utilization | 56% on a 3:2 core | 55.3% on the fixed core of 203.31 x 135.54 um; 57.3% routed | `release-1.3` records |
+| Stage slack band | 150 ps | 128.0 ps (`eq_s6`) to 245.3 ps (`sl_s8`), 117.3 ps, met | `release-1.3` records |
+| Datapath register fanout | at most 24 loads | 19 | `release-1.3` records |
+| SLVT share | at most 25% of cells | 0.4% (291 of 69,341) | `release-1.3` records |
+| Clock trees | csr_clk matched to clk | clk 342 ps mean at SS, 49 ps spread; csr_clk +29 ps | `release-1.3` records |
+| Hold buffers | at the cause | 1,253 (91.3 um2), 1,198 in release 1.2 | `release-1.3` records |
+| Leakage at TT | recovered where slack allows | 1.0587 mW, 98% in the SRAM views; LVT 19.1% of cells | `release-1.3` sign-off and records |
+| Liberty views against the flat block | within 5 ps, inputs and outputs, func at SS and FF | LIBERTY_RESULT | `release-1.3` hand-off |
+| Scan, four-state reset | 16 chains, no control output unknown | SCAN_RESULT | `release-1.3` records |
 | Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 in control | sign-off, CI |
+
+## Release 1.2
+
+Release 1.2 is commit 643b069 and the documents after it (tag `v1.2`,
+record in `runs/release_1_2.rst`). It recovered area and leakage with the
+same RTL (starting utilization 55.30%). Its sign-off runs passed, with
+setup +27.2 ps at SS and hold +5.3 ps at FF, and its band record failed
+at 78.1 ps (`er_s8`) to 267.6 ps (`sl_s8`), 189.5 ps. Its Liberty views
+carried one output arc each, and the comparison with the flat block
+failed on the outputs by up to 32.6 ps. It is not signed off.
 
 ## Release 1.1
 
@@ -137,10 +136,11 @@ the band swap (`flow/scripts/band_vt.tcl`) and the leakage and area
 recovery (`flow/scripts/recover.tcl`). After detailed routing, the timing
 ECO (`flow/scripts/eco.tcl`, settings in `flow/eco.mk`) acts on the
 routed database with the sign-off extraction and writes `5_3_eco.odb`,
-on which the fill is placed; ECO and fill have keys of their own. The stages of release-1.2 took about 100 minutes on
-seven threads (46 of them in detailed routing and 24 in the swap and
-recovery stages), the sign-off command about 11 minutes and the records
-about 35, most of it the SDF shift.
+on which the fill is placed; ECO and fill have keys of their own. The stages of release-1.3 took about 125 minutes on
+seven threads (56 of them in detailed routing, about 28 in the swap and
+recovery stages and 9 in the ECO and its checks), the sign-off command
+about 12 minutes, the records about 35, most of it the SDF shift, and
+the hand-off about 45.
 `BAND_STAGE=5_1_grt make band` records the band on any stage's database.
 Releases are built at NUM_CORES = 7, the Makefile's default. Placement
 and routing depend on the thread count, so a build at another count
