@@ -376,3 +376,82 @@ The span fell by 72.2 ps. The floor rose 49.9 ps, from ``er_s8`` (now
 ps, 8.3 ps up by the ECO), and the top fell 22.3 ps at ``sl_s8`` (the
 recovery slew pass). Without the ECO the routed database of release-1.3 spans 95.5 ps
 (``er_s8``) to 245.3 ps, 149.8 ps.
+
+4. Sign-off figures
+===================
+
+After the ECO change, ``signoff run --record`` gave SIGNOFF PASS with 28
+checks and renewed ``runs/signoff.csv`` (commit 551fe34). The clone took
+that commit, and ``make signoff`` then gave SIGNOFF PASS with 29 checks,
+the record compared, and ran the records. ``signoff run --release``,
+with its own output folder, gave SIGNOFF PASS with 29 checks. The
+following table gives the slack of both modes (ps).
+
+.. table::
+
+   ======= ============ ============ ============ ============ ============ ============
+   Mode    setup SS     setup TT     setup FF     hold SS      hold TT      hold FF
+   ======= ============ ============ ============ ============ ============ ============
+   func    +19.5        +128.6       +185.8       +33.7        +16.6        +4.1
+   shift   +5,026.9     +5,318.1     +5,471.4     +33.7        +16.6        +4.1
+   ======= ============ ============ ============ ============ ============ ============
+
+Setup at SS fell from +27.2 ps (release-1.2) to +19.5 ps and hold at FF
+from +5.3 to +4.1 ps. Both stay above release-1.1's +16.1 and +2.5 ps.
+The ECO moved neither figure: it read +20.4 ps setup and +4.1 ps hold on
+its own extraction before and after its moves, so the change of setup
+was there before the ECO.
+
+The other figures of run release-1.3, against release-1.2, are given in
+the following table.
+
+.. table::
+
+   ================================ ================== ==================
+   Figure                           release-1.2        release-1.3
+   ================================ ================== ==================
+   cell area (sign-off)             10,074.1 um2       10,073.3 um2
+   logic, buffers and inverters     5,968.9, 491.9     5,969.0, 485.4
+   clock tree, hold buffers         220.6, 87.3        222.2, 91.3
+   hold buffers                     1,198              1,253
+   LVT, SLVT share of cells         19.2%, 0.1% (98)   19.1%, 0.4% (291)
+   leakage at TT                    1.0569 mW          1.0587 mW
+   logic leakage at TT              20.4 uW            21.95 uW
+   workload power                   57.4 mW            57.4 mW
+   static IR drop                   1.39%              1.39%
+   stock DRC markers                32,172             32,269
+   start and routed utilization     55.30%, 57.3%      55.3%, 57.3%
+   register fanout                  19                 19
+   ================================ ================== ==================
+
+Of the 291 SLVT cells, 58 come from the ECO and 233 from the swap stages
+after placement and after the tree (98 in release-1.2). The swaps cost
+1.5 uW of logic leakage at TT, against 1,031 uW in the SRAM views.
+
+5. Liberty views
+================
+
+LIBERTY_SECTION
+
+6. What failed or was not checked
+=================================
+
+* The first sign-off run of release-1.3 failed LVS, because the ECO
+  wrote a database whose wires its own extraction had rewritten (section
+  3.1). It was fixed in the flow and the clone was built again from the
+  ECO stage.
+* Drive changes in the ECO were tried (run eco-1) and taken out, because
+  the incremental detailed route that they need went over the whole
+  block. The ECO therefore sizes nothing, and a stage above the top could
+  only be lowered by flavour swaps. No stage was above the top in
+  release-1.3.
+* The estimate still reads ``eq_s6`` about 24 ps and the last two lane
+  stages about 10 ps above the extraction. The cause was not traced, and
+  the pre-route RC was not changed. The ECO reads the extraction, so the
+  band is judged on it.
+* Why the tree put the erasure unit's leaves 25 ps early on the placement
+  of release 1.2 was not traced. The fix is a fixed clock level on the
+  ``er_s8`` registers, which the tree step measures and reports.
+* DR-17's duplicated last gate and the word-0 leaf are still not done.
+  The band is not run at FF, and capture mode is not timed. SRAM figures
+  rest on the typical-only view.
