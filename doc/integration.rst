@@ -553,7 +553,7 @@ have no path on either side. The reset pins are listed without a
 verdict, because the view counts their 909 ps bound from the clock pin
 and so adds the clock insertion to it.
 
-The largest differences of the release 1.2 views (run release-1.2) are
+The largest differences of the release 1.3 views (run release-1.3) are
 given in the following table, as the view's slack less the block's.
 
 .. table::
@@ -562,13 +562,13 @@ given in the following table, as the view's slack less the block's.
    Check                      SS (ps)    FF (ps)
    ========================== ========== ==========
    input setup and hold       0.00       0.00
-   output, maximum delay      -0.30      -0.14
-   output, minimum delay      +0.33      -0.13
+   output, maximum delay      -0.45      -0.13
+   output, minimum delay      +0.33      -0.14
    ========================== ========== ==========
 
 The views pass the check. The output differences are those of the
 table interpolation at 10 fF, between the loads of 5.76 and 11.52 fF
-(0.30 ps at ``det_tlast`` at SS). With the sign-off derates on both sides
+(0.30 ps at ``det_tlast`` at SS in run release-1.2). With the sign-off derates on both sides
 and the view's arcs derated like any cell, the outputs still agree within
 0.4 ps, but the input checks of the view come out up to 25.8 ps (SS) and
 15.4 ps (FF) optimistic, because STA derates the view's delay arcs and

@@ -245,12 +245,21 @@ same as release-1.2's, and the ``er_s8`` step gave one level:
    cts_budgets: 113 er_s8 registers
    cts_budgets: er_s8 clock level 1 on 14 leaves, median arrival 390.9 ps (tree 367.6, target 397.6)
 
-The first sign-off run failed LVS on this build:
+The first sign-off run failed on this build:
 
 .. code-block:: text
 
    FAIL  lvs          6 of 7 items passed, 330 s
          fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS: on M2 at 91.194 20.943 um, ...
+   FAIL  drc          2 of 8 items passed, 678 s
+         fail rule/M2.S.2: 1 of 'Min. spacing between two M2' ...
+         fail rule/M2.S.6: 417 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+   ERROR routing      5 of 6 items passed, 679 s
+   SIGNOFF FAIL hawkbit_tac (not signed off): 25 passed; failed: routing, ir, drc, lvs
+
+The routing and IR runs were stopped by hand (exit -15) while the
+records of that build were being stopped, so they give no finding. The
+LVS and DRC findings are M2 shapes.
 
 The five named places are at unchanged RVT flops. The ECO session had
 written its database after the extraction, which rewrites the wires: the
@@ -431,15 +440,47 @@ after placement and after the tree (98 in release-1.2). The swaps cost
 5. Liberty views
 ================
 
-LIBERTY_SECTION
+Each mode and corner now has a latest view (``.lib``, read with
+``read_liberty -max``) and an earliest view (``.min.lib``, read with
+``-min``) of the cell ``hawkbit_tac``. Their output arcs are timed on the
+flat block with the sign-off SPEF at each load of the tables, so they
+carry the output net's wire delay and the earliest arrival
+(``scripts/handoff_liberty.tcl`` and ``handoff_liberty.py``). The
+comparison of ``make handoff`` gave the following largest differences,
+the view's slack less the block's (ps), on the views of run release-1.3.
+
+.. table::
+
+   ========================== ========== ==========
+   Check                      SS         FF
+   ========================== ========== ==========
+   input setup and hold       0.00       0.00
+   output, maximum delay      -0.45      -0.13
+   output, minimum delay      +0.33      -0.14
+   ========================== ========== ==========
+
+.. code-block:: text
+
+   Liberty views PASS against the flat block at SS, FF, within 5.0 ps
+   MANIFEST: 28 views, BAND PASS: arithmetic stages span 128.0 ps (eq_s6) to 245.3 ps (sl_s8), 117.3 ps against a 150 ps band
+
+The manifest names commit 551fe34 with a clean tree and SIGNOFF PASS.
+The ``liberty`` row has left ``signoff/pending``. The views carry no
+derates. With derates on both sides, the input checks of the release-1.2
+views read up to 25.8 ps (SS) and 15.4 ps (FF) optimistic, because STA
+does not derate check arcs (``doc/integration.rst``). The shift and TT
+views were written and read back but not compared with the flat block.
+Each Liberty session now reads the SPEF once for each of the seven
+loads, so the hand-off took about 45 minutes.
 
 6. What failed or was not checked
 =================================
 
-* The first sign-off run of release-1.3 failed LVS, because the ECO
-  wrote a database whose wires its own extraction had rewritten (section
-  3.1). It was fixed in the flow and the clone was built again from the
-  ECO stage.
+* The first sign-off run of release-1.3 failed LVS and DRC on M2,
+  because the ECO wrote a database whose wires its own extraction had
+  rewritten (section 3.1). The DRC markers were not traced one by one;
+  they were gone on the rebuilt database. The flow was fixed and the
+  clone was built again from the ECO stage.
 * Drive changes in the ECO were tried (run eco-1) and taken out, because
   the incremental detailed route that they need went over the whole
   block. The ECO therefore sizes nothing, and a stage above the top could

@@ -31,7 +31,7 @@ Releases 1.2 and 1.3 changed no RTL. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test.
 
 A release is signed off only when the sign-off command gives SIGNOFF
-PASS and every record of the project's own passes too. BAND_STATUS
+PASS and every record of the project's own passes too. Release 1.3 is signed off: in run `release-1.3` a clean `make signoff` gave SIGNOFF PASS with 29 checks, the record compared, and every record passed, the stage slack band among them (117.3 ps against 150). Releases 1.0 to 1.2 are not signed off, since their band records failed. `signoff/pending` lists nothing.
 
 Not signed off as exact figures: every path through the SRAMs rests on
 their typical-only timing view.
@@ -53,11 +53,11 @@ commands (`runs/release_1_3.rst`):
 
 | Command | Result |
 |---|---|
-| `make signoff`, first build | SIGNOFF FAIL on LVS (15 M2 shapes missing from the GDS, written from the ECO's extracted database); the ECO was changed to apply its moves in a session of its own and the build was redone from the ECO stage |
+| `make signoff`, first build | SIGNOFF FAIL: LVS and DRC (15 M2 shapes missing from the GDS and 418 M2 spacing markers, from a database written after the ECO's extraction), and routing and IR, whose runs were stopped by hand; the ECO now applies its moves in a session of its own, and the build was redone from the ECO stage |
 | `signoff run signoff/hawkbit_tac.toml --record` | SIGNOFF PASS, 28 checks, `runs/signoff.csv` renewed |
-| `make signoff` | SIGNOFF PASS, 29 checks, record compared; RECORDS_RESULT |
-| `signoff run signoff/hawkbit_tac.toml --release` | RELEASE_RESULT |
-| `HANDOFF_RUN=release-1.3 make handoff` | HANDOFF_RESULT |
+| `make signoff` | SIGNOFF PASS, 29 checks, record compared; every own record passes (`records: all passed`), the band at 117.3 ps |
+| `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 29 checks, lock and record compared |
+| `HANDOFF_RUN=release-1.3 make handoff` | 28 views and the manifest from a clean tree at 551fe34 (SIGNOFF PASS, BAND PASS); Liberty views PASS against the flat block at SS and FF within 5 ps |
 
 The table gives each target of the specification against the figure of
 run `release-1.3`, unless another source is named (see `runs/runs.rst`).
@@ -78,8 +78,8 @@ run `release-1.3`, unless another source is named (see `runs/runs.rst`).
 | Clock trees | csr_clk matched to clk | clk 342 ps mean at SS, 49 ps spread; csr_clk +29 ps | `release-1.3` records |
 | Hold buffers | at the cause | 1,253 (91.3 um2), 1,198 in release 1.2 | `release-1.3` records |
 | Leakage at TT | recovered where slack allows | 1.0587 mW, 98% in the SRAM views; LVT 19.1% of cells | `release-1.3` sign-off and records |
-| Liberty views against the flat block | within 5 ps, inputs and outputs, func at SS and FF | LIBERTY_RESULT | `release-1.3` hand-off |
-| Scan, four-state reset | 16 chains, no control output unknown | SCAN_RESULT | `release-1.3` records |
+| Liberty views against the flat block | within 5 ps, inputs and outputs, func at SS and FF | inputs within 0.01 ps, outputs within 0.45 ps (earliest and latest views) | `release-1.3` hand-off |
+| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | `release-1.3` records |
 | Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 in control | sign-off, CI |
 
@@ -128,8 +128,8 @@ and detailed routing, fill and GDS), runs the sign-off command and then
 slack band, register fanout, clock trees, Vt mix, utilization and pin
 edges, floorplan and chains, hold buffers by class, a scan census and
 shift through every chain, the same shift with SDF delays at SS and FF,
-and a four-state reset simulation. The target fails when either fails,
-as it does now on the band record. Single stages run with `make synth`,
+and a four-state reset simulation. The target fails when either fails.
+Single stages run with `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `final`; a stage is
 redone when the content of its inputs changes. `place` and `cts` end with
 the band swap (`flow/scripts/band_vt.tcl`) and the leakage and area
