@@ -231,3 +231,28 @@ HANDOFF     := $(BUILD)/handoff
 handoff: $(RESULTS)/6_final.gds
 	RESULTS_DIR=$(abspath $(RESULTS)) SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)) PYTHON=$(PYTHON) THREADS=$(NUM_CORES) \
 	    scripts/handoff.sh $(HANDOFF)
+
+# ----------------------------------------------------------------------
+# Functional ECO: erasure count
+# ----------------------------------------------------------------------
+
+# Release 1.3's RTL, constraints and flow stay as they are. The ECO's
+# RTL, model and testbench are patched copies, and its layout is a
+# script on release 1.3's final database.
+ECO_BUILD   := build/$(DESIGN)_eco
+ECO_SOURCE  := $(ECO_BUILD)/source
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/$(DESIGN)/base
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+
+.PHONY: eco-source eco-synth
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+
+# Synthesis of the patched copy with release 1.3's settings, the
+# reference netlist for equivalence and the source of the new cells.
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) \
+	    VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SOURCE)/,$(RTL_FILES))"
