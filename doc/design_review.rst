@@ -188,3 +188,38 @@ and hold. Five more cases were found.
      - The starting figure of 247.0 ps had ``er_s11``, a copy stage, at its top, measured with ``scan_mode`` live.
      - The band is measured in mode ``func`` under the stage classes of the specification (section 6).
      - ``runs/band_4.rst``: 39.2 ps (``bl_s0``) to 286.4 ps (``er_s13``), 247.2 ps.
+
+Review of the erasure-count ECO (release 1.4)
+=============================================
+
+The erasure-count ECO was read against the register definition of the
+interface description (section 3.1), the routed database of release 1.3
+and the record of run eco-1. The count against the marks for every window
+length, commands refused during pass 4, the core reset, the unit's clock
+gate, the mark fanout of five loads and the free area were worked through
+and hold. Three cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-21
+     - high
+     - The incremental route has already failed on this block. Run eco-1 took the wires off 28 nets of a routed database read from disk, finished global routing incrementally and called the detailed router, which routed the whole block again (752,779 violations at 30%, 26.6 GB) and was stopped.
+     - The ECO is routed in one session: ``global_route -start_incremental``, the wires of the touched nets destroyed, ``global_route -end_incremental`` and ``detailed_route``. This is tried first on release 1.3's database with one added buffer, and the trial is recorded. If the router still takes the whole block, the fallback is a full detailed route from the kept guides with every cell fixed, and the goal for rerouted nets is set from that run.
+     - Route trial in the run record of release 1.4 (section Route trial); the ``nets_rerouted`` figure of the ECO's sign-off.
+   * - DR-22
+     - high
+     - The ECO had no hold timing or repair. A new counter flip-flop linked into a scan chain between flip-flops of another clock leaf fails hold in ``shift`` when that leaf is clocked more than about 15 ps earlier. The counter's read path is a short path from ``clk`` to ``csr_clk``, where release 1.3 has +4.1 ps of hold at FF.
+     - The counter is placed beside the erasure unit on its clock. The new flip-flops are linked as one run inside their own leaf's chain segment, and the select register of 0x0B4 joins a ``csr_clk`` chain. Modes ``func`` and ``shift`` are timed at SS and FF before routing, and new paths are repaired with the flow's margins (12 ps, 20 ps on chain links between leaves, 25 ps from ``clk`` to ``csr_clk``).
+     - Sign-off timing of both modes at FF on the ECO database; the SDF simulation of ``shift`` through every chain of the ECO database.
+   * - DR-23
+     - medium
+     - The new ``ID`` needs a removal as well as an addition. Cells added on existing nets can add the bit-1 term but cannot remove bit 0, so ``ID`` would read 0x5441_4303 and equivalence would fail at ``csr_rdata[0]``.
+     - The bit-0 term of the word-0 select is tied to its inactive value by a tie cell, and bit 1 gets an OR input. Both nets are on the touched list.
+     - Equivalence of the ECO netlist with the synthesis of the patched RTL; the patched testbench, which reads ``ID`` and ``ERASE_COUNT`` in the first cycle after each reset.

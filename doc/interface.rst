@@ -110,7 +110,7 @@ Byte strobes apply to the RW registers. Reads of unlisted addresses return
    ======= ================= ====== ============ ========================================
    Offset  Name              Access Reset        Fields
    ======= ================= ====== ============ ========================================
-   0x000   ``ID``            RO     0x5441_4301  block identifier and version
+   0x000   ``ID``            RO     0x5441_4302  block identifier and version
    0x004   ``CMD``           WO     0            0 ARM, 1 RETRY, 2 DISARM
    0x008   ``STATUS``        RO     see below    state of the core
    0x00C   ``IRQ_STATUS``    W1C    0            0 CAPTURED, 1 DONE, 2 DRAINED, 3 REFUSED
@@ -138,6 +138,7 @@ Byte strobes apply to the RW registers. Reads of unlisted addresses return
    0x0A8   ``PERF_RETRY``    RO     0            cycles of the last retry (specification 4.11)
    0x0AC   ``PERF_LATENCY``  RO     0            correction latency of pass 4's last word
    0x0B0   ``LANES``         RO     LANES        number of fit lanes
+   0x0B4   ``ERASE_COUNT``   RO     0            13:0 marks written in pass 4 (section 3.1)
    0x0C0   ``PASS1_EST``     RO     0            estimate after pass 1: ofs 15:0, amp 31:16
    0x0C4   ``PASS2_EST``     RO     0            estimate after pass 2, as ``PASS1_EST``
    0x0C8   ``PASS3_EST``     RO     0            estimate after pass 3, as ``PASS1_EST``
@@ -160,6 +161,59 @@ The ``STATUS`` fields are:
    5      ``DRAINING``     the output buffer is draining
    6      ``FIT_FAILED``   no lane qualified in some pass of the last retry
    ====== ================ ===================================================
+
+Release 1.3 of the block reads ``ID`` as 0x5441_4301 and 0 at 0x0B4.
+
+Erasure count
+-------------
+
+``ERASE_COUNT`` holds the number of samples n, 0 <= n < L, with
+mark[n] = 1 in pass 4 of the last retry (specification, section 4.6). The
+count is at most 8,192 and never wraps. Bits 13:0 hold it and bits 31:14
+read 0. A write to ``ERASE_COUNT`` changes nothing and is answered with
+OKAY, as for the other RO registers.
+
+Pass 4 writes the window's words into the output buffer from word 0
+upward, one word every two ``clk`` cycles. Each write adds the marks of the
+word's eight samples (bit 6 of each byte {0, mark, soft[5:0]}) at the
+``clk`` edge at which the output SRAM takes the word. The count therefore
+grows during pass 4 as a sum over words 0 to k, in write order, and
+reaches its final value with the last word.
+
+A read whose AR handshake completes at the ``csr_clk`` edge T returns the
+count as it stands after the ``clk`` edge at T + 3 ``clk`` cycles (a
+``csr_clk`` edge coincides with a ``clk`` edge). Every word written at or
+before that edge is included, and no word written later. A read during
+pass 4 thus returns the marks of words 0 to k, where k is the last word
+written at or before T + 3 cycles, and a read issued after
+``IRQ_STATUS.DONE`` has been seen returns the whole count.
+
+The count changes only as the following table gives.
+
+.. table::
+
+   ========================================= ===================================================
+   Event                                     Effect on ``ERASE_COUNT``
+   ========================================= ===================================================
+   output word written in pass 4             the marks of the word are added
+   RETRY taken                               cleared in the ``clk`` cycle in which the core
+                                             loads its shadow registers, one cycle after the
+                                             command is taken
+   RETRY taken, then dropped by              unchanged, like the shadow registers
+   ``csr_rst_n`` before the shadow load
+   RETRY refused, ARM, DISARM                unchanged
+   ``rst_n``                                 cleared from the second ``clk`` edge after the pin
+                                             falls, and 0 while the core is in reset
+   ``csr_rst_n`` alone                       unchanged
+   ========================================= ===================================================
+
+A testbench can check the clearing at the register interface as follows.
+A read whose AR handshake completes after the write response of a RETRY
+that the core takes returns 0 until pass 4 writes a word that holds a
+mark. Once a read of ``STATUS`` has returned ``CORE_RESET`` = 1, every
+later read of ``ERASE_COUNT`` returns 0 until pass 4 of a later retry
+writes a mark. ``csr_rst_n`` alone neither clears nor stops the count, so
+reads after it return what they would have returned without the reset.
 
 Commands
 ========
@@ -203,6 +257,7 @@ Where requests meet on one register or resource, the outcome is as follows.
    flag while a window is held                   beat dropped and counted, flag ignored
    second flag in one capture                    ignored
    RETRY while pass 4 waits for a drain          refused, as the core is in state retry
+   RETRY during pass 4                           refused, ``ERASE_COUNT`` keeps counting
    pass 4 while a drain runs                     pass 4 starts in the cycle after the drain's last
                                                  beat is taken
    ARM while the drain of the last window runs   taken; the drain continues from the output buffer

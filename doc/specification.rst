@@ -29,7 +29,8 @@ decay. At the end of the pass the solver picks the lane with the least
 residual energy and solves its offset and amplitude, which replace the
 estimate for the next pass. Pass 4 runs the same sample path with erasure
 marking and writes 6-bit soft samples and marks into four output SRAMs,
-which drain to the detector on an AXI4-Stream.
+which drain to the detector on an AXI4-Stream. The marks written in pass 4
+are also counted, and the count is read as ``ERASE_COUNT``.
 
 The baseline model is an offset over the whole window plus one exponential
 that is zero before the onset point and starts at 1.0 there. The onset
@@ -138,17 +139,19 @@ A reset of one domain alone behaves as follows.
 
 * ``rst_n`` alone ends capture, any pass or solve, and the drain. The window
   held, the estimate and the output buffer's contents are lost (the SRAMs
-  keep their data, but no window is marked valid). ``det_tvalid`` falls in
-  the cycle after the synchronized reset is asserted, so a packet in
-  progress ends without ``det_tlast``. Configuration registers keep their
+  keep their data, but no window is marked valid), and the erasure count
+  is cleared. ``det_tvalid`` falls in the cycle after the synchronized
+  reset is asserted, so a packet in progress ends without ``det_tlast``. Configuration registers keep their
   values, and the core copies them again at the next arm or retry command.
   While the core is in reset, ``STATUS.CORE_RESET`` reads 1 and a write to
   ``CMD`` is answered with SLVERR and has no effect.
-* ``csr_rst_n`` alone returns every register to its reset value and clears
-  the AXI4-Lite channels and ``csr_irq``. The core carries on: a capture,
-  retry or drain in progress completes with the shadow values it loaded.
-  No command is replayed or invented, because while either reset is
-  asserted the core's copy of each command toggle follows the toggle.
+* ``csr_rst_n`` alone returns every register of the register file to its
+  reset value and clears the AXI4-Lite channels and ``csr_irq``. The
+  erasure count is held in the core and keeps its value. The core carries
+  on: a capture, retry or drain in progress completes with the shadow
+  values it loaded. No command is replayed or invented, because while
+  either reset is asserted the core's copy of each command toggle follows
+  the toggle.
 
 Modes
 -----
@@ -446,6 +449,45 @@ the cycle the retry command is taken to the output-buffer write of the last
 word of pass 4. ``PERF_RETRY`` reports the measured figure and
 ``PERF_LATENCY`` the latency of the last word of pass 4.
 
+Erasure count
+-------------
+
+The erasure count of a retry is the number of samples n, 0 <= n < L, with
+mark[n] = 1 in pass 4. It is at most 8,192, so a 14-bit counter holds it
+without wrapping.
+
+.. code-block:: text
+
+   count = sum over w = 0..M-1 of sum over i = 0..7 of mark[8w + i]
+
+The counter ``er_count`` is a register of ``tac_erasure`` in the ``clk``
+domain, clocked like the rest of the unit through the erasure gate. It
+sits one register stage after the output write register. At the end of
+each cycle in which ``er_s13_write`` is high, at the same edge at which the
+output SRAM takes ``er_s13_word``, it adds the number of marks among the
+word's eight samples (bit 6 of each byte). Pass 4 writes the words from
+word 0 upward, one every second cycle, so after any edge the count is the
+sum over the words written so far, in write order. The output
+``st_erase_count`` goes to the register file on a single-cycle path to
+``csr_clk``, like the other status signals, and is read word 45
+(``ERASE_COUNT``, 0x0B4).
+
+The counter is cleared at the edge that ends the cycle in which the core
+loads its shadow registers for a retry, one cycle after RETRY is taken.
+When ``csr_rst_n`` is asserted between the command and the shadow load,
+the retry is dropped, the shadows are not loaded, the window stays held
+and the count keeps its value, because the load strobe that clears it is
+the same one that opens the erasure gate. The core reset clears it
+through the unit's reset copy. The erasure gate must be open at each of
+these edges. ``csr_rst_n`` alone leaves the count unchanged. The clearing
+rules and the read timing at the interface are given in section 3.1 of
+the interface description.
+
+The count is a status tap. It feeds no soft sample, mark or write address,
+so it is not a stage of the correction path and does not change LAT. Its
+registers form a status class of the stage band record, whose slack is
+recorded but which is not in the band of section 6.
+
 Units
 =====
 
@@ -465,7 +507,8 @@ section 6.
    ``tac_equalizer``      five taps, four phases, twenty multipliers
    ``tac_slicer``         decisions and soft samples
    ``tac_residual``       pulse rebuild, points, shared sums
-   ``tac_erasure``        squared error, 16-sample energy, marks, output word
+   ``tac_erasure``        squared error, 16-sample energy, marks, output word,
+                          erasure count
    ``tac_fit_lane``       basis recursion and three 40-bit sums, one per lane
    ``tac_solver``         lane ranking and division for the estimate
    ``tac_out_buffer``     bank writes, drain reads, skid buffer, stream master
@@ -489,6 +532,18 @@ The changes of release 1.1 gave each datapath unit its own copy of the
 core reset (section 2.2), built the word-0 basis step as a prefix tree,
 and gave the squarers and the equalizer their own launch copies (section
 6). All leave every port cycle-exact. Releases 1.2 and 1.3 changed no RTL.
+
+Release 1.4 adds the erasure count (section 4.12) and a new ``ID`` value
+as a functional ECO on the signed-off database of release 1.3. No port,
+latency, SRAM content or other register changes. Release 1.3's RTL,
+constraints and flow stay as they are, so that release 1.3 can still be
+rebuilt exactly, and the RTL of release 1.4 is release 1.3's with the
+change applied as a patch. The new cells are placed beside the erasure
+unit on its clock. Their flip-flops are linked as one run inside the scan
+chain segment of their own clock leaf, and the select register of 0x0B4
+joins a ``csr_clk`` chain. Modes ``func`` and ``shift`` are timed at SS and
+FF before routing, and new paths are repaired with the hold margins of
+section 7.4.
 
 Synthesis maps to RVT and LVT cells of every function of the kit. The
 platform's list of excluded cells also drops the fractional drives
