@@ -545,6 +545,15 @@ joins a ``csr_clk`` chain. Modes ``func`` and ``shift`` are timed at SS and
 FF before routing, and new paths are repaired with the hold margins of
 section 7.4.
 
+The version change of ``ID`` sets read-data bit 1 and clears bit 0 for
+word 0. Bit 1 gets an OR input that is high while a read of word 0 is
+taken. Release 1.3's netlist forms the word-0 term once (read taken and
+word 0 selected) and shares it among the nine bits that ``ID`` sets (0,
+8, 9, 14, 16, 22, 26, 28 and 30), so no gate input carries it to bit 0
+alone and a tie cell would clear all nine. The ECO therefore masks bit
+0's next state with the inverse of that term instead. The script tries
+the tie first and takes the mask only when the term is shared.
+
 Synthesis maps to RVT and LVT cells of every function of the kit. The
 platform's list of excluded cells also drops the fractional drives
 (xp33 to xp67, x1p5), and with them every function that exists in no

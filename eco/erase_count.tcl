@@ -612,7 +612,7 @@ proc clock_leaves {net} {
       if {![$iterm isInputSignal] || [lsearch -exact $::new_insts $inst] >= 0} continue
       if {[[$iterm getMTerm] getName] eq "CLK" && [is_register $inst]} {
         incr sinks
-      } elseif {[regexp {^(BUF|INV|CLK)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|CLK)} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
         lappend work [output_net $inst]
       }
     }
