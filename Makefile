@@ -224,13 +224,22 @@ ci-unit:
 # the last sign-off run, which writes to its default folder. Name the run
 # with HANDOFF_RUN in the environment: a variable on make's command line
 # enters every stage key and would rebuild the layout.
-.PHONY: handoff
+.PHONY: handoff eco-handoff
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 HANDOFF     := $(BUILD)/handoff
 
 handoff: $(RESULTS)/6_final.gds
 	RESULTS_DIR=$(abspath $(RESULTS)) SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)) PYTHON=$(PYTHON) THREADS=$(NUM_CORES) \
 	    scripts/handoff.sh $(HANDOFF)
+
+# The ECO's own views, from its final database and the last run of its
+# sign-off configuration. The script stops on a missing input, so the
+# target asks for no layout stage.
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
+
+eco-handoff:
+	RESULTS_DIR=$(abspath $(ECO_RESULTS)) SIGNOFF_DIR=$(abspath $(ECO_SIGNOFF_OUT)) PYTHON=$(PYTHON) THREADS=$(NUM_CORES) \
+	    HANDOFF_PENDING=eco_liberty scripts/handoff.sh $(ECO_BUILD)/handoff
 
 # ----------------------------------------------------------------------
 # Functional ECO: erasure count
@@ -256,3 +265,73 @@ eco-source:
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) \
 	    VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SOURCE)/,$(RTL_FILES))"
+
+# The ECO script works on release 1.3's final database in the flow's
+# environment (with the fill cells of flow/fill.mk) and writes the ECO's
+# routed database, which the flow's last stages finish. Its key holds
+# the scripts, the settings and both netlists.
+include eco/eco.mk
+ECO_KEY    := $(ECO_BUILD)/keys/eco_layout.key
+ORFS_ECO   := $(subst WORK_HOME=$(abspath $(BUILD)),WORK_HOME=$(abspath $(ECO_BUILD)),$(ORFS))
+ORFS_ECO_FILL := $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/fill.mk,$(ORFS_ECO))
+ECO_LAYOUT = TAC_COUNT_INPUT=$(abspath $(RESULTS))/6_final.odb TAC_COUNT_PATCH=$(abspath $(ECO_RESULTS))/eco_patch.tcl \
+             TAC_COUNT_OUTPUT=$(abspath $(ECO_RESULTS))/5_route.odb TAC_COUNT_REPORT=$(abspath $(ECO_BUILD))/reports/erase_count.txt \
+             TAC_COUNT_SDC=$(CURDIR)/constraints/$(DESIGN).sdc
+
+# The synthesis above runs this Makefile with BUILD set to the ECO's
+# folder, where the rules below would stand in for the flow's own.
+ifneq ($(BUILD),$(ECO_BUILD))
+.PHONY: eco
+eco: eco-synth $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_KEY): FORCE
+	@scripts/content_key.sh $@ "" eco/eco.mk eco/erase_count.tcl eco/patch_cells.py \
+	    $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_KEY)
+	mkdir -p $(ECO_BUILD)/reports
+	$(PYTHON) eco/patch_cells.py $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/eco_patch.tcl
+	$(ORFS_ECO_FILL) run RUN_SCRIPT=$(CURDIR)/eco/erase_count.tcl RUN_LOG_NAME_STEM=5_4_erase_count $(ECO_LAYOUT)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish do-gds
+
+# Route trial: one buffer added on release 1.3's final database and
+# routed in one session, the nets that changed counted from the DEFs.
+ECO_TRIAL := $(abspath $(ECO_BUILD))/trial
+.PHONY: eco-route-trial
+eco-route-trial: $(RESULTS)/6_final.gds
+	mkdir -p $(ECO_TRIAL)
+	$(ORFS_ECO_FILL) run RUN_SCRIPT=$(CURDIR)/eco/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
+	    TAC_TRIAL_INPUT=$(abspath $(RESULTS))/6_final.odb TAC_TRIAL_OUTPUT=$(ECO_TRIAL)/trial.odb \
+	    TAC_TRIAL_DEF_BEFORE=$(ECO_TRIAL)/before.def TAC_TRIAL_DEF_AFTER=$(ECO_TRIAL)/after.def \
+	    'TAC_TRIAL_DRIVER=u_csr.csr_s2_rd_select*44*'
+	$(PYTHON) eco/route_diff.py $(ECO_TRIAL)/before.def $(ECO_TRIAL)/after.def $(ECO_TRIAL)/nets.tsv
+
+# Sign-off of the ECO design and its records, as for release 1.3.
+# SIGNOFF_ARGS=--release in the environment runs the release bars.
+.PHONY: eco-signoff
+eco-signoff: eco
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory eco-records || status=1; \
+	exit $$status
+endif
+
+# ----------------------------------------------------------------------
+# ECO records
+# ----------------------------------------------------------------------
+
+# The project's records on the ECO's final database. Its floorplan and
+# placement are release 1.3's, its four-state testbench is the patched
+# copy, and the 14 flops of the erasure count are status registers of
+# the band. The script stops on a missing input, so the target asks for
+# no layout stage.
+.PHONY: eco-records
+eco-records:
+	$(CHECK_ENV) FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
+	    RESULTS_DIR=$(abspath $(ECO_RESULTS)) SIGNOFF_DIR=$(abspath build/signoff/$(DESIGN)_eco) \
+	    PLACEMENT_DIR=$(abspath $(RESULTS)) XPROP_BENCH=$(abspath $(ECO_SOURCE))/tb/xprop_tb.v \
+	    BAND_STATUS_REGISTERS=14 LATENCY_BASE=$(DESIGN) DESIGN_JSON=eco/design.json \
+	    scripts/records.sh $(ECO_BUILD)/records
