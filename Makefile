@@ -205,7 +205,7 @@ clean:
 # ----------------------------------------------------------------------
 
 .PHONY: ci ci-function ci-model ci-unit
-ci: ci-function ci-model ci-unit ci-flow
+ci: ci-function ci-model ci-unit ci-flow ci-eco
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci-function
@@ -335,3 +335,13 @@ eco-records:
 	    PLACEMENT_DIR=$(abspath $(RESULTS)) XPROP_BENCH=$(abspath $(ECO_SOURCE))/tb/xprop_tb.v \
 	    BAND_STATUS_REGISTERS=14 LATENCY_BASE=$(DESIGN) DESIGN_JSON=eco/design.json \
 	    scripts/records.sh $(ECO_BUILD)/records
+
+# ----------------------------------------------------------------------
+# ECO testbench
+# ----------------------------------------------------------------------
+
+# The patched copy is made again first, so that the bench runs on the
+# patches as they stand.
+.PHONY: ci-eco
+ci-eco: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/ci-eco

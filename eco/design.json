@@ -65,7 +65,8 @@
       "+test=reset +seed=2",
       "+test=handshake +seed=1",
       "+test=handshake +seed=2",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=erase +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
