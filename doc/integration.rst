@@ -448,19 +448,25 @@ commit it was built from. The views are listed below.
 
 .. table::
 
-   ============================== ==========================================
+   ============================== =============================================
    View                           Contents
-   ============================== ==========================================
+   ============================== =============================================
    GDS                            the routed and filled layout
    LEF                            outline, pins, M9 supply straps, blockages
-   Liberty at SS, TT and FF       latest timing of each mode (``.lib``)
-   earliest Liberty, same corners earliest timing of each mode (``.min.lib``)
+   Liberty at SS, TT and FF       latest derated timing of each mode (``.lib``)
+   earliest Liberty, same corners earliest derated timing (``.min.lib``)
    netlist                        gate-level Verilog without supply pins
    netlist with supply pins       gate-level Verilog with VDD and VSS
    SPEF at SS, TT and FF          extracted parasitics of the routed design
    SDC of func and shift          the sign-off constraints of both modes
    stage slack record             slack of every pipeline stage
-   ============================== ==========================================
+   ============================== =============================================
+
+The ECO design of release 1.4 has a set of its own. ``make eco-handoff``
+writes it into ``build/hawkbit_tac_eco/handoff/`` from the ECO's final
+database and the extraction of the last sign-off run of the ECO, with
+the same checks. The cell, its ports and the file and library names are
+those of release 1.3, so the manifest tells the two sets apart.
 
 The figures of this document are those of run close-1, unless a section
 names run final-1. Runs close-1 and release-1 were built from the same
@@ -512,11 +518,23 @@ following table.
    ``hawkbit_tac.MODE.CORNER.min.lib``   ``hawkbit_tac_MODE_CORNER_min``   ``read_liberty -min``
    ===================================== ================================= =======================
 
-Both views carry the input setup and hold checks and the clock insertion
-arcs that ``write_timing_model`` gives. Their output arcs are timed on
-the flat block instead, in the same openroad run, because the writer
+Every arc of both views carries the block's on-chip variation, which is
+the 5% derate on cells and nets and the 10% derate on the SRAMs of the
+sign-off constraints. ``write_timing_model`` sets the derates aside while
+it writes, so its input checks and clock insertion arcs are timed again
+on the flat block in the same openroad run, with the derates, and put in
+place of the writer's figures. An input check is the largest margin over
+the registers that one clock edge captures, which is the late data delay
+less the early clock insertion plus the setup time, or the late
+insertion less the early data delay plus the hold time. The insertion
+arcs give the earliest and the latest derated arrival at the register
+clock pins. The same figures are first timed without derates and must
+give back the writer's within 0.01 ps, otherwise the view is not
+written.
+
+The output arcs are timed on the flat block as well, because the writer
 takes each output arc from the driving cell's table alone and keeps only
-the latest arrival. With the sign-off SPEF, propagated clocks and no
+the latest arrival. With the sign-off SPEF, propagated clocks and the
 derates, each of the writer's seven loads (1.44 to 92.16 fF) is set on
 every output in turn, and the latest and earliest arrival and slew at
 each port are taken from the clock pin. The arcs therefore include the
@@ -527,56 +545,80 @@ own output net and STA adds it to the SoC load. The constraints assume
 writer's, the tables depend on the load only, so they hold for the ideal
 clock edge at the clock pin with which they were timed.
 
-``make handoff`` checks the func views at SS and FF against the flat
-block with ``scripts/handoff_compare.tcl``. A miss does not stop the
-hand-off, whose manifest carries the result, but fails it at the end
+Because the views carry the derates, the SoC must exempt the block's
+cell from its own, for example with the following commands.
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */hawkbit_tac]
+   set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */hawkbit_tac]
+
+STA derates the delay arcs of a view and not its check arcs. An SoC that
+derates the block's cell like any other therefore counts the outputs'
+derates twice, which costs up to 32.6, 22.8 and 18.1 ps of output slack
+at SS, TT and FF, and leaves the input checks as they are.
+
+``make handoff`` checks the views of both modes at SS, TT and FF against
+the flat block with ``scripts/handoff_compare.tcl``. A miss does not stop
+the hand-off, whose manifest carries the result, but fails it at the end
 unless ``signoff/pending`` lists it. A missing earliest view, or a
-library name that does not match the file name, fails the check.
-The flat block is timed from the routed database with the sign-off SPEF
-and Liberty list of the corner. The view is timed alone, as the only
+library name that does not match the file name, fails the check. The
+flat block is timed from the routed database with the sign-off SPEF and
+Liberty list of the corner. The view is timed alone, as the only
 instance of a wrapper whose ports connect straight to its pins, with both
-files read as above. Both take the view SDC of the corner, which is the
-SoC SDC less its port drivers. The clocks are propagated, in the wrapper
-from its pins with no driver, because with ideal clocks STA takes the
-view's clock tree arcs off every arc. For every port the worst setup and
-hold slack of an input, and the worst slack of an output under its
-maximum and minimum output delay, are compared. The model writer leaves
-the SDC's derates out of the view, so both sides are timed without
-derates. The result is written to ``liberty_compare.txt`` in the
-hand-off folder and named in the manifest.
+files read as above. Both take the view SDC of the mode and corner, which
+is the SoC SDC less its port drivers and holds the sign-off derates. The
+view's cell is exempt from them, as above. The clocks are propagated, in
+the wrapper from its pins with no driver, because with ideal clocks STA
+takes the view's clock tree arcs off every arc. For every port the worst
+setup and hold slack of an input, and the worst slack of an output under
+its maximum and minimum output delay, are compared. The result is
+written to ``liberty_compare.txt`` in the hand-off folder, with a line
+for each mode and corner, and is named in the manifest.
 
 The view must give every port the flat block's slack within 5 ps, which
 is half the 10 ps hold uncertainty that the constraints leave at the
 pins. Ports that the block leaves unconnected (``csr_araddr[1:0]``,
 ``csr_awaddr[1:0]``) or ties off (``csr_bresp[0]``, ``csr_rresp[1:0]``)
 have no path on either side. The reset pins are listed without a
-verdict, because the view counts their 909 ps bound from the clock pin
-and so adds the clock insertion to it.
+verdict, because the view counts their bound from the clock pin and so
+adds the clock insertion to it.
 
-The largest differences of the release 1.3 views (run release-1.3) are
-given in the following table, as the view's slack less the block's.
+The views were written and checked on the release-1.3 database, built
+again from its commit (29c5a10) at the release thread count. Its sign-off
+passed and its band record gives the release's 117.3 ps. Without derates
+the measured input checks and insertions gave back the writer's within
+0.0011 ps. The derates add up to 26.6 ps to an input setup check and
+22.9 ps to a hold check at SS, and 15.7 and 13.5 ps at FF. The largest
+differences of the check are given in the following table, as the view's
+slack less the block's.
 
 .. table::
 
-   ========================== ========== ==========
-   Check                      SS (ps)    FF (ps)
-   ========================== ========== ==========
-   input setup and hold       0.00       0.00
-   output, maximum delay      -0.45      -0.13
-   output, minimum delay      +0.33      -0.14
-   ========================== ========== ==========
+   ====== ======== ================= ================ ================ ========
+   Mode   Corner   Inputs (ps)       Output max (ps)  Output min (ps)  Result
+   ====== ======== ================= ================ ================ ========
+   func   SS       0.00              -0.47            +0.31            PASS
+   func   TT       0.00              -0.18            +0.17            PASS
+   func   FF       0.00              -0.13            -0.13            PASS
+   shift  SS       0.00              -0.47            +0.31            PASS
+   shift  TT       0.00              -0.18            +0.17            PASS
+   shift  FF       0.00              -0.13            -0.13            PASS
+   ====== ======== ================= ================ ================ ========
 
-The views pass the check. The output differences are those of the
-table interpolation at 10 fF, between the loads of 5.76 and 11.52 fF
-(0.30 ps at ``det_tlast`` at SS in run release-1.2). With the sign-off derates on both sides
-and the view's arcs derated like any cell, the outputs still agree within
-0.4 ps, but the input checks of the view come out up to 25.8 ps (SS) and
-15.4 ps (FF) optimistic, because STA derates the view's delay arcs and
-not its check arcs. An SoC that leaves the block's cell without derates
-sees the outputs up to 31 ps optimistic at SS. The SoC should add these
-differences to its own margins, or time the block's ports from the
-netlist and SPEF of the hand-off.
-Note that the func and shift views differ only at the reset pins, and
-elsewhere by less than 0.01 ps, so the library name (for example
-``hawkbit_tac_func_FF``) tells the mode of a view. The check compares it
-with the file name.
+The inputs agree within 0.005 ps and the outputs within 0.5 ps, the
+largest at ``det_tvalid`` at SS. The func and shift views differ only at
+the reset pins, and elsewhere by less than 0.01 ps, so the library name
+(for example ``hawkbit_tac_func_FF``) tells the mode of a view. The check
+compares it with the file name.
+
+The views of releases 1.1 to 1.3 carry no derates. Against the derated
+block, views of func at SS written that way read up to 26.2 ps optimistic
+at the inputs and 31.0 ps at the outputs, and fail the check. They
+should be replaced by views written as above.
+
+Two cases are left unchecked. The views are written without port
+drivers, and with the SoC SDC's drivers on both sides the view differs
+from the block by up to 14.6 ps at SS. The clock insertion arcs serve
+STA with ideal clocks, which the check does not use, so they are not
+compared.

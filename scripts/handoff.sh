@@ -11,9 +11,11 @@ out=${1:?usage: scripts/handoff.sh OUT_DIR}
 results=${RESULTS_DIR:?RESULTS_DIR must name the flow results}
 signoff=${SIGNOFF_DIR:?SIGNOFF_DIR must name the sign-off output folder}
 # PROJECT_ROOT lets the views of a run built in another clone take that
-# clone's constraints. The run is named by HANDOFF_RUN.
+# clone's constraints. The run is named by HANDOFF_RUN, and a Liberty
+# miss is looked up in signoff/pending under HANDOFF_PENDING.
 root=$(cd "${PROJECT_ROOT:-$tools_root}" && pwd)
 run=${HANDOFF_RUN:-$results}
+pending_key=${HANDOFF_PENDING:-liberty}
 python=${PYTHON:-python3}
 threads=${THREADS:-2}
 : "${FLOW_HOME:?FLOW_HOME must name the ORFS flow directory}"
@@ -76,7 +78,7 @@ step() {
     grep -v 'STA-1212' "$work/$name.log" | tail -n 5 >&2
     fail "$name failed, see $work/$name.log"
   fi
-  grep -E '^(handoff|arrival|worst|pins|abstract|netlists|hawkbit_tac|compare)' "$work/$name.log" || true
+  grep -E '^(handoff|arrival|worst|pins|abstract|netlists|hawkbit_tac|compare|derates)' "$work/$name.log" || true
 }
 
 export HANDOFF_ODB=$odb HANDOFF_OUT=$out HANDOFF_WORK=$work HANDOFF_ROOT=$root PYTHON=$python
@@ -92,41 +94,69 @@ step physical openroad -threads "$threads" -no_init -exit "$here/handoff_physica
 # Constraints and timing models, one openroad run per mode and corner
 # ----------------------------------------------------------------------
 
+# Each mode and corner is a chain of its own. Up to THREADS chains run
+# at once with one thread each, and their steps are printed when all
+# are done. A chain marks its end with a done file.
+views() {
+  local mode=$1 corner=$2 spef=$signoff/parasitics/$2.spef libs arrivals notes=()
+  libs=$(liberty_list "$mode" "$corner")
+  arrivals=$work/arrival.$mode.$corner
+  HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=constraints/$mode.sdc HANDOFF_ARRIVALS=$arrivals \
+  HANDOFF_PORT_SLACK=$work/ports.signoff.$mode.$corner \
+    step "arrival.$mode.$corner" openroad -threads 1 -no_init -exit "$here/handoff_timing.tcl"
+
+  [[ $corner == SS ]] && notes=(--exceptions "$work/exceptions.$mode")
+  step "sdc.$mode.$corner" "$python" "$here/handoff_sdc.py" --root "$root" --sdc "$root/constraints/$mode.sdc" \
+    --mode "$mode" --corner "$corner" --arrivals "$arrivals" --out "$out/$design.$mode.$corner.sdc" "${notes[@]}"
+  # The hand-off SDC is timed again, so that its port slack can be set
+  # beside sign-off's in the manifest.
+  HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=$out/$design.$mode.$corner.sdc HANDOFF_ROOT=$out \
+  HANDOFF_ARRIVALS= HANDOFF_PORT_SLACK=$work/ports.handoff.$mode.$corner \
+    step "ports.$mode.$corner" openroad -threads 1 -no_init -exit "$here/handoff_timing.tcl"
+
+  step "view_sdc.$mode.$corner" "$python" "$here/handoff_sdc.py" --root "$root" --sdc "$root/constraints/$mode.sdc" \
+    --mode "$mode" --corner "$corner" --arrivals "$arrivals" --out "$work/view.$mode.$corner.sdc" --view
+
+  # Latest view for read_liberty -max, earliest for -min, both with
+  # sign-off's derates
+  HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=$work/view.$mode.$corner.sdc \
+  HANDOFF_LIBRARY=${design}_${mode}_$corner HANDOFF_LIBERTY=$out/$design.$mode.$corner.lib \
+  HANDOFF_MIN_LIBRARY=${design}_${mode}_${corner}_min HANDOFF_MIN_LIBERTY=$out/$design.$mode.$corner.min.lib \
+    step "liberty.$mode.$corner" openroad -threads 1 -no_init -exit "$here/handoff_liberty.tcl"
+}
+
+chain() {
+  (views "$1" "$2") > "$work/views.$1.$2.out" 2>&1
+  touch "$work/views.$1.$2.done"
+}
+
+for corner in "${corners[@]}"; do
+  cp "$signoff/parasitics/$corner.spef" "$out/$design.$corner.spef"
+  for mode in "${modes[@]}"; do
+    chain "$mode" "$corner" &
+    while (( $(jobs -rp | wc -l) >= threads )); do
+      wait -n || true
+    done
+  done
+done
+wait
+
+failed=()
+for corner in "${corners[@]}"; do
+  for mode in "${modes[@]}"; do
+    cat "$work/views.$mode.$corner.out"
+    [[ -f $work/views.$mode.$corner.done ]] || failed+=("$mode.$corner")
+  done
+done
+(( ${#failed[@]} == 0 )) || fail "views of ${failed[*]} not written"
+
 {
   echo "Timing exceptions of $design and the reason given for each"
   echo
-} > "$out/exceptions.txt"
-
-for corner in "${corners[@]}"; do
-  spef=$signoff/parasitics/$corner.spef
-  cp "$spef" "$out/$design.$corner.spef"
   for mode in "${modes[@]}"; do
-    libs=$(liberty_list "$mode" "$corner")
-    arrivals=$work/arrival.$mode.$corner
-    HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=constraints/$mode.sdc HANDOFF_ARRIVALS=$arrivals \
-    HANDOFF_PORT_SLACK=$work/ports.signoff.$mode.$corner \
-      step "arrival.$mode.$corner" openroad -threads "$threads" -no_init -exit "$here/handoff_timing.tcl"
-
-    notes=()
-    [[ $corner == SS ]] && notes=(--exceptions "$out/exceptions.txt")
-    step "sdc.$mode.$corner" "$python" "$here/handoff_sdc.py" --root "$root" --sdc "$root/constraints/$mode.sdc" \
-      --mode "$mode" --corner "$corner" --arrivals "$arrivals" --out "$out/$design.$mode.$corner.sdc" "${notes[@]}"
-    # The hand-off SDC is timed again, so that its port slack can be set
-    # beside sign-off's in the manifest.
-    HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=$out/$design.$mode.$corner.sdc HANDOFF_ROOT=$out \
-    HANDOFF_ARRIVALS= HANDOFF_PORT_SLACK=$work/ports.handoff.$mode.$corner \
-      step "ports.$mode.$corner" openroad -threads "$threads" -no_init -exit "$here/handoff_timing.tcl"
-
-    step "view_sdc.$mode.$corner" "$python" "$here/handoff_sdc.py" --root "$root" --sdc "$root/constraints/$mode.sdc" \
-      --mode "$mode" --corner "$corner" --arrivals "$arrivals" --out "$work/view.$mode.$corner.sdc" --view
-
-    # Latest view for read_liberty -max, earliest for -min
-    HANDOFF_SPEF=$spef HANDOFF_LIBS=$libs HANDOFF_SDC=$work/view.$mode.$corner.sdc \
-    HANDOFF_LIBRARY=${design}_${mode}_$corner HANDOFF_LIBERTY=$out/$design.$mode.$corner.lib \
-    HANDOFF_MIN_LIBRARY=${design}_${mode}_${corner}_min HANDOFF_MIN_LIBERTY=$out/$design.$mode.$corner.min.lib \
-      step "liberty.$mode.$corner" openroad -threads "$threads" -no_init -exit "$here/handoff_liberty.tcl"
+    cat "$work/exceptions.$mode"
   done
-done
+} > "$out/exceptions.txt"
 
 # ----------------------------------------------------------------------
 # Liberty views against the flat block
@@ -167,8 +197,8 @@ band_status=0
   || fail "manifest not written"
 echo "handoff: views in $out"
 if (( liberty_status )); then
-  if grep -q '^liberty ' "$root/signoff/pending"; then
-    echo "handoff: Liberty comparison open, listed in signoff/pending"
+  if grep -q "^$pending_key " "$root/signoff/pending"; then
+    echo "handoff: Liberty comparison open, listed in signoff/pending as $pending_key"
   else
     fail "the Liberty views differ from the flat block (liberty_compare.txt)"
   fi

@@ -3,11 +3,12 @@
 # ======================================================================
 
 set design  hawkbit_tac
-set mode    func
-set corners {SS FF}
+set modes   {func shift}
+set corners {SS TT FF}
 
 # Largest difference in port slack between a view and the flat block,
-# on any port and check (ps). The reason is given in integration.rst.
+# on any port and check, both timed with the SDC's derates (ps). The
+# integration notes give the reason (Hand-off views).
 set tolerance 5.0
 
 # Ports that must show a path in every check, by group
@@ -28,11 +29,11 @@ set threads [expr {[info exists ::env(THREADS)] && $::env(THREADS) ne "" ? $::en
 set step    [expr {[info exists ::env(COMPARE_STEP)] ? $::env(COMPARE_STEP) : ""}]
 
 # ----------------------------------------------------------------------
-# Inputs of one corner
+# Inputs of one mode and corner
 # ----------------------------------------------------------------------
 
-proc inputs {corner} {
-  global design mode
+proc inputs {mode corner} {
+  global design
   set files [dict create \
     odb      $::env(RESULTS_DIR)/6_final.odb \
     spef     $::env(SIGNOFF_DIR)/parasitics/$corner.spef \
@@ -117,11 +118,19 @@ proc port_slack {side args} {
   return [format %.3f $worst]
 }
 
+# Input paths are searched to the port's own fanout, because a search
+# that visits every endpoint of the block takes about a second.
 proc record_slack {channel variant} {
   foreach port [lsort -dictionary -index 0 [lmap port [all_inputs -no_clocks] { list [get_full_name $port] $port }]] {
     lassign $port name object
-    puts $channel "slack $variant $name setup [port_slack max -from $object]"
-    puts $channel "slack $variant $name hold [port_slack min -from $object]"
+    set fanout [get_fanout -from $object -endpoints_only -flat]
+    foreach side {max min} check {setup hold} {
+      set slack none
+      if {[llength $fanout]} {
+        set slack [port_slack $side -from $object -to $fanout]
+      }
+      puts $channel "slack $variant $name $check $slack"
+    }
   }
   foreach port [lsort -dictionary -index 0 [lmap port [all_outputs] { list [get_full_name $port] $port }]] {
     lassign $port name object
@@ -168,8 +177,9 @@ proc read_parasitics {spef} {
 # ----------------------------------------------------------------------
 
 if {$step eq "flat"} {
+  set mode   $::env(COMPARE_MODE)
   set corner $::env(COMPARE_CORNER)
-  set files [inputs $corner]
+  set files  [inputs $mode $corner]
 
   suppress_message STA 1212
   foreach lib [dict get $files libs] {
@@ -183,7 +193,7 @@ if {$step eq "flat"} {
   }
   read_parasitics [dict get $files spef]
 
-  set channel [open $work/compare.flat.$corner.txt w]
+  set channel [open $work/compare.flat.$mode.$corner.txt w]
   record_ports $channel
 
   # Ports that the block leaves unconnected or ties off have no path.
@@ -214,15 +224,13 @@ if {$step eq "flat"} {
     }
   }
 
-  unset_timing_derate
-  record_slack $channel plain
-  apply_commands [dict get $files view_sdc] {^set_timing_derate\s}
+  # The view SDC carries sign-off's derates.
   record_slack $channel derated
   apply_commands [dict get $files soc_sdc] {^set_driving_cell\s}
   record_slack $channel soc
   puts $channel end
   close $channel
-  puts "compare: flat block at $corner recorded"
+  puts "compare: flat block in $mode at $corner recorded"
   exit 0
 }
 
@@ -231,8 +239,9 @@ if {$step eq "flat"} {
 # ----------------------------------------------------------------------
 
 if {$step eq "view"} {
+  set mode   $::env(COMPARE_MODE)
   set corner $::env(COMPARE_CORNER)
-  set files [inputs $corner]
+  set files  [inputs $mode $corner]
 
   # Sign-off's libraries come first, for the SoC SDC's drivers and so
   # that the session keeps their units. The earliest view is tied to
@@ -300,7 +309,7 @@ if {$step eq "view"} {
     lappend declarations "  [dict get $directions $base] $range$base;"
     lappend connections ".$base\($base\)"
   }
-  set wrapper $work/compare.wrapper.$corner.v
+  set wrapper $work/compare.wrapper.$mode.$corner.v
   set channel [open $wrapper w]
   puts $channel "module ${design}_wrapper ([join [lsort [dict keys $directions]] {, }]);"
   puts $channel [join $declarations \n]
@@ -319,25 +328,20 @@ if {$step eq "view"} {
     set_propagated_clock $clock
   }
 
-  set channel [open $work/compare.view.$corner.txt w]
+  set channel [open $work/compare.view.$mode.$corner.txt w]
   record_ports $channel
-  unset_timing_derate
-  record_slack $channel plain
-  apply_commands [dict get $files view_sdc] {^set_timing_derate\s}
   record_slack $channel derated
 
-  # The hand-off notes tell the SoC not to derate the block's cell.
+  # The views carry the block's derates, and the hand-off notes tell the
+  # SoC to exempt the block's cell from its own.
   set_timing_derate -early -cell_delay 1.0 [list $cell $min_cell]
   set_timing_derate -late  -cell_delay 1.0 [list $cell $min_cell]
   record_slack $channel exempt
-  unset_timing_derate
-  apply_commands [dict get $files view_sdc] {^set_timing_derate\s}
-
   apply_commands [dict get $files soc_sdc] {^set_driving_cell\s}
   record_slack $channel soc
   puts $channel end
   close $channel
-  puts "compare: view at $corner recorded"
+  puts "compare: view in $mode at $corner recorded"
   exit 0
 }
 
@@ -352,46 +356,72 @@ if {$step ne ""} {
 file mkdir $work
 set script [file normalize [info script]]
 set views {}
-foreach corner $corners {
-  set files [inputs $corner]
+foreach mode $modes {
+  foreach corner $corners {
+    set files [inputs $mode $corner]
 
-  # The view SDC must be the SoC SDC less its drivers.
-  set soc [lsearch -all -inline -not -regexp [sdc_commands [dict get $files soc_sdc]] {^set_driving_cell\s}]
-  if {$soc ne [sdc_commands [dict get $files view_sdc]]} {
-    fail "[dict get $files view_sdc] is not [dict get $files soc_sdc] less its drivers"
+    # The view SDC must be the SoC SDC less its drivers, and must carry
+    # the derates.
+    set view_commands [sdc_commands [dict get $files view_sdc]]
+    set soc [lsearch -all -inline -not -regexp [sdc_commands [dict get $files soc_sdc]] {^set_driving_cell\s}]
+    if {$soc ne $view_commands} {
+      fail "[dict get $files view_sdc] is not [dict get $files soc_sdc] less its drivers"
+    }
+    if {![llength [lsearch -all -regexp $view_commands {^set_timing_derate\s}]]} {
+      fail "[dict get $files view_sdc] sets no derates"
+    }
+
+    dict set views $mode,$corner [list [dict get $files view] [dict get $files view_library] \
+                                      [dict get $files min_view] [dict get $files min_view_library]]
   }
-
-  dict set views $corner [list [dict get $files view] [dict get $files view_library] \
-                              [dict get $files min_view] [dict get $files min_view_library]]
 }
 
-foreach corner $corners {
-  foreach side {flat view} {
-    set ::env(COMPARE_STEP)   $side
-    set ::env(COMPARE_CORNER) $corner
-    set log $work/compare.$side.$corner.log
-    file delete $work/compare.$side.$corner.txt
-    puts "compare: $side at $corner"
-    if {[catch {exec openroad -threads $threads -no_init -exit $script >& $log}]} {
-      set channel [open $log]
-      set lines [split [string trim [read $channel]] \n]
-      close $channel
-      puts [join [lrange [lsearch -all -inline -not -regexp $lines {STA-1212}] end-4 end] \n]
-      fail "$side run at $corner failed, see $log"
+# Up to THREADS runs at once, with one thread each
+proc finish {run} {
+  lassign $run pipe side mode corner log
+  if {[catch {close $pipe}]} {
+    set channel [open $log]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    puts [join [lrange [lsearch -all -inline -not -regexp $lines {STA-1212}] end-4 end] \n]
+    fail "$side run in $mode at $corner failed, see $log"
+  }
+}
+
+set running {}
+foreach mode $modes {
+  foreach corner $corners {
+    foreach side {flat view} {
+      if {[llength $running] >= $threads} {
+        finish [lindex $running 0]
+        set running [lrange $running 1 end]
+      }
+      set ::env(COMPARE_STEP)   $side
+      set ::env(COMPARE_MODE)   $mode
+      set ::env(COMPARE_CORNER) $corner
+      set log $work/compare.$side.$mode.$corner.log
+      file delete $work/compare.$side.$mode.$corner.txt
+      puts "compare: $side in $mode at $corner"
+      set pipe [open |[list openroad -threads 1 -no_init -exit $script >& $log] w]
+      lappend running [list $pipe $side $mode $corner $log]
     }
   }
 }
-unset ::env(COMPARE_STEP) ::env(COMPARE_CORNER)
+foreach run $running {
+  finish $run
+}
+unset ::env(COMPARE_STEP) ::env(COMPARE_MODE) ::env(COMPARE_CORNER)
 
 # ----------------------------------------------------------------------
 # Records
 # ----------------------------------------------------------------------
 
-# ports(side,corner) holds {name direction ...}, idle(corner) {name state
-# ...} and slack(side,corner,variant,name,check) a value in ps or none.
-proc read_record {side corner} {
+# A case is MODE.CORNER. ports(side,case) holds {name direction ...},
+# idle(case) {name state ...} and slack(side,case,variant,name,check) a
+# value in ps or none.
+proc read_record {side case} {
   global work ports slack idle
-  set file $work/compare.$side.$corner.txt
+  set file $work/compare.$side.$case.txt
   if {![file isfile $file]} {
     fail "no record $file"
   }
@@ -401,19 +431,19 @@ proc read_record {side corner} {
   if {[lindex $lines end] ne "end"} {
     fail "$file ends early"
   }
-  set ports($side,$corner) {}
+  set ports($side,$case) {}
   if {$side eq "flat"} {
-    set idle($corner) {}
+    set idle($case) {}
   }
   set number 0
   foreach line [lrange $lines 0 end-1] {
     incr number
     if {[regexp {^port (\S+) (in|out|clock)$} $line -> name direction]} {
-      dict set ports($side,$corner) $name $direction
+      dict set ports($side,$case) $name $direction
     } elseif {$side eq "flat" && [regexp {^idle (\S+) (unconnected|tied)$} $line -> name state]} {
-      dict set idle($corner) $name $state
-    } elseif {[regexp {^slack (plain|derated|exempt|soc) (\S+) (setup|hold|max|min) (-?\d+\.\d+|none)$} $line -> variant name check value]} {
-      set slack($side,$corner,$variant,$name,$check) $value
+      dict set idle($case) $name $state
+    } elseif {[regexp {^slack (derated|exempt|soc) (\S+) (setup|hold|max|min) (-?\d+\.\d+|none)$} $line -> variant name check value]} {
+      set slack($side,$case,$variant,$name,$check) $value
     } else {
       fail "unparsed line $number of $file: $line"
     }
@@ -455,17 +485,14 @@ proc signed {value} {
   return [format %+.2f $value]
 }
 
-# Worst slack of each side, and the largest difference with its port.
-# The exempt view, which the SoC leaves without derates, is set against
-# the derated block.
-proc compare_ports {corner variant check names} {
+# Worst slack of each side, and the largest difference with its port
+proc compare_ports {case view_variant block_variant check names} {
   global slack
-  set block_variant [expr {$variant eq "exempt" ? "derated" : $variant}]
   set found [dict create block "" view "" largest "" at - no_path {} one_sided {}]
   foreach name $names {
-    foreach side {flat view} key [list flat,$corner,$block_variant,$name,$check view,$corner,$variant,$name,$check] {
+    foreach side {flat view} key [list flat,$case,$block_variant,$name,$check view,$case,$view_variant,$name,$check] {
       if {![info exists slack($key)]} {
-        fail "no $check slack of $name in the $side record at $corner"
+        fail "no $check slack of $name in the $side record of $case"
       }
       set value($side) $slack($key)
     }
@@ -495,7 +522,7 @@ proc compare_ports {corner variant check names} {
 # Comparison
 # ----------------------------------------------------------------------
 
-# The reset pins are bound to one clk period with -ignore_clock_latency.
+# The reset pins are bound to one period with -ignore_clock_latency.
 # The model writer turns that bound into a setup arc counted from the
 # clock pin, so their rows differ by the clock insertion and are shown
 # without a verdict.
@@ -504,90 +531,107 @@ set unchecked {resets}
 set failures {}
 set rows {}
 set notes {}
-set row_format  "%-6s %-14s %5s  %-5s %10s %10s %10s  %-14s %s"
-set note_format "%-6s %-14s %-5s %9s  %-14s %9s  %-14s %9s  %-14s"
-foreach corner $corners {
-  read_record flat $corner
-  read_record view $corner
+set cases {}
+set row_format     "%-6s %-6s %-14s %5s  %-5s %10s %10s %10s  %-14s %s"
+set note_format    "%-6s %-6s %-14s %-5s %9s  %-14s %9s  %-14s"
+set summary_format "%-6s %-6s %-6s %10s  %-14s %-5s %s"
+foreach mode $modes {
+  foreach corner $corners {
+    set case $mode.$corner
+    read_record flat $case
+    read_record view $case
+    set case_failures [llength $failures]
+    set case_largest ""
+    set case_at -
+    set case_check -
 
-  lassign [dict get $views $corner] view_file library min_file min_library
-  if {$library ne "${design}_${mode}_$corner"} {
-    lappend failures "$corner view [file tail $view_file] holds library $library, not ${design}_${mode}_$corner"
-  }
-  if {$min_library ne "${design}_${mode}_${corner}_min"} {
-    lappend failures "$corner view [file tail $min_file] holds library $min_library, not ${design}_${mode}_${corner}_min"
-  }
+    lassign [dict get $views $mode,$corner] view_file library min_file min_library
+    if {$library ne "${design}_${mode}_$corner"} {
+      lappend failures "$mode $corner view [file tail $view_file] holds library $library, not ${design}_${mode}_$corner"
+    }
+    if {$min_library ne "${design}_${mode}_${corner}_min"} {
+      lappend failures "$mode $corner view [file tail $min_file] holds library $min_library, not ${design}_${mode}_${corner}_min"
+    }
 
-  set groups [dict create]
-  dict for {name direction} $ports(flat,$corner) {
-    if {![dict exists $ports(view,$corner) $name]} {
-      lappend failures "$corner port $name is missing from the view"
-      continue
-    }
-    if {[dict get $ports(view,$corner) $name] ne $direction} {
-      lappend failures "$corner port $name is $direction in the block and [dict get $ports(view,$corner) $name] in the view"
-      continue
-    }
-    if {$direction ne "clock"} {
-      dict lappend groups [group_of $name $direction] $name
-    }
-  }
-  dict for {name direction} $ports(view,$corner) {
-    if {![dict exists $ports(flat,$corner) $name]} {
-      lappend failures "$corner port $name of the view is not a port of the block"
-    }
-  }
-  foreach group $required {
-    if {![dict exists $groups $group]} {
-      lappend failures "$corner the block has no $group"
-    }
-  }
-
-  foreach group [lsort [dict keys $groups]] {
-    set names [dict get $groups $group]
-    foreach check [expr {[string match *outputs $group] ? {max min} : {setup hold}}] {
-      set found [compare_ports $corner plain $check $names]
-      set largest [dict get $found largest]
-      set at [dict get $found at]
-      set one_sided [dict get $found one_sided]
-      set no_path [dict get $found no_path]
-      set findings {}
-      if {[llength $one_sided]} {
-        lappend findings "a path on one side only at [llength $one_sided] ports, first [lindex $one_sided 0]"
+    set groups [dict create]
+    dict for {name direction} $ports(flat,$case) {
+      if {![dict exists $ports(view,$case) $name]} {
+        lappend failures "$mode $corner port $name is missing from the view"
+        continue
       }
-      set unexplained {}
-      foreach name $no_path {
-        if {![dict exists $idle($corner) $name]} {
-          lappend unexplained $name
+      if {[dict get $ports(view,$case) $name] ne $direction} {
+        lappend failures "$mode $corner port $name is $direction in the block and [dict get $ports(view,$case) $name] in the view"
+        continue
+      }
+      if {$direction ne "clock"} {
+        dict lappend groups [group_of $name $direction] $name
+      }
+    }
+    dict for {name direction} $ports(view,$case) {
+      if {![dict exists $ports(flat,$case) $name]} {
+        lappend failures "$mode $corner port $name of the view is not a port of the block"
+      }
+    }
+    foreach group $required {
+      if {![dict exists $groups $group]} {
+        lappend failures "$mode $corner the block has no $group"
+      }
+    }
+
+    foreach group [lsort [dict keys $groups]] {
+      set names [dict get $groups $group]
+      foreach check [expr {[string match *outputs $group] ? {max min} : {setup hold}}] {
+        set found [compare_ports $case exempt derated $check $names]
+        set largest [dict get $found largest]
+        set at [dict get $found at]
+        set one_sided [dict get $found one_sided]
+        set no_path [dict get $found no_path]
+        set findings {}
+        if {[llength $one_sided]} {
+          lappend findings "a path on one side only at [llength $one_sided] ports, first [lindex $one_sided 0]"
         }
-      }
-      if {$group in $required && [llength $unexplained]} {
-        lappend findings "no path at [llength $unexplained] ports, first [lindex $unexplained 0]"
-      }
-      if {$largest ne "" && abs($largest) > $tolerance} {
-        lappend findings "view [signed [dict get $found view]] ps, block [signed [dict get $found block]] ps,\
-          largest difference [signed $largest] ps at $at"
-      }
-      if {$group in $unchecked} {
-        set result -
-      } elseif {[llength $findings]} {
-        set result FAIL
-        lappend failures {*}[lmap finding $findings { string cat "$corner $group $check: " $finding }]
-      } elseif {$largest eq ""} {
-        set result "no path"
-      } else {
-        set result PASS
-      }
-      lappend rows [format $row_format $corner $group [llength $names] $check [signed [dict get $found block]] \
-                      [signed [dict get $found view]] [signed $largest] $at $result]
+        set unexplained {}
+        foreach name $no_path {
+          if {![dict exists $idle($case) $name]} {
+            lappend unexplained $name
+          }
+        }
+        if {$group in $required && [llength $unexplained]} {
+          lappend findings "no path at [llength $unexplained] ports, first [lindex $unexplained 0]"
+        }
+        if {$largest ne "" && abs($largest) > $tolerance} {
+          lappend findings "view [signed [dict get $found view]] ps, block [signed [dict get $found block]] ps,\
+            largest difference [signed $largest] ps at $at"
+        }
+        if {$group in $unchecked} {
+          set result -
+        } elseif {[llength $findings]} {
+          set result FAIL
+          lappend failures {*}[lmap finding $findings { string cat "$mode $corner $group $check: " $finding }]
+        } elseif {$largest eq ""} {
+          set result "no path"
+        } else {
+          set result PASS
+        }
+        if {$group ni $unchecked && $largest ne "" && ($case_largest eq "" || abs($largest) > abs($case_largest))} {
+          set case_largest $largest
+          set case_at $at
+          set case_check $check
+        }
+        lappend rows [format $row_format $mode $corner $group [llength $names] $check [signed [dict get $found block]] \
+                        [signed [dict get $found view]] [signed $largest] $at $result]
 
-      set line [list $corner $group $check]
-      foreach variant {derated exempt soc} {
-        set found [compare_ports $corner $variant $check $names]
-        lappend line [signed [dict get $found largest]] [dict get $found at]
+        set line [list $mode $corner $group $check]
+        foreach {view_variant block_variant} {derated derated soc soc} {
+          set found [compare_ports $case $view_variant $block_variant $check $names]
+          lappend line [signed [dict get $found largest]] [dict get $found at]
+        }
+        lappend notes [format $note_format {*}$line]
       }
-      lappend notes [format $note_format {*}$line]
     }
+    set count [expr {[llength $failures] - $case_failures}]
+    lappend cases [format $summary_format $mode $corner [expr {$count ? "FAIL" : "PASS"}] [signed $case_largest] \
+                     $case_at $case_check [expr {$count ? "$count findings" : ""}]]
   }
 }
 
@@ -596,51 +640,63 @@ foreach corner $corners {
 # ----------------------------------------------------------------------
 
 set text [list \
-  "$design Liberty views against the flat block, $mode mode" \
+  "$design Liberty views against the flat block" \
   "" \
   "Views        $::env(HANDOFF_DIR)" \
   "Database     $::env(RESULTS_DIR)/6_final.odb" \
   "Sign-off     $::env(SIGNOFF_DIR)"]
-foreach corner $corners {
-  lassign [dict get $views $corner] view_file library min_file min_library
-  lappend text [format "%-12s %s, library %s (-max)" "View $corner" [file tail $view_file] $library]
-  lappend text [format "%-12s %s, library %s (-min)" "" [file tail $min_file] $min_library]
+set label Liberty
+foreach mode $modes {
+  foreach corner $corners {
+    lassign [dict get $views $mode,$corner] view_file library min_file min_library
+    lappend text [format "%-12s %s, library %s (-max)" $label [file tail $view_file] $library]
+    lappend text [format "%-12s %s, library %s (-min)" "" [file tail $min_file] $min_library]
+    set label ""
+  }
 }
 lappend text \
   "Tolerance    $tolerance ps on every port and check" \
   ""
-foreach corner $corners {
-  if {[dict size $idle($corner)]} {
-    set names [lmap {name state} $idle($corner) { string cat $name " (" $state ")" }]
-    lappend text {*}[split [textwrap "Ports with no path at $corner, left unconnected or tied in the block: [join $names {, }]."] \n] ""
+foreach mode $modes {
+  foreach corner $corners {
+    if {[dict size $idle($mode.$corner)]} {
+      set names [lmap {name state} $idle($mode.$corner) { string cat $name " (" $state ")" }]
+      lappend text {*}[split [textwrap "Ports with no path in $mode at $corner, left unconnected or tied in the block: [join $names {, }]."] \n] ""
+    }
   }
 }
 lappend text \
-  "Worst port slack (ps) of the block and of the view under the view SDC" \
-  "with no derates, which the model writer leaves out. The view is read" \
-  "as its latest (-max) and earliest (-min) files. The block's clocks" \
+  "Largest difference of each mode and corner (ps), view less block, over" \
+  "the checked rows below" \
+  "" \
+  [format $summary_format mode corner result difference "at port" check ""] \
+  {*}$cases \
+  "" \
+  "Worst port slack (ps) of the block and of the view under the view SDC." \
+  "Both are timed with the SDC's derates, which the views carry, so the" \
+  "view's cell is exempt from them as the SoC is asked to do. The view is" \
+  "read as its latest (-max) and earliest (-min) files. The block's clocks" \
   "are propagated, and the view's from its pins with no driver. The" \
   "difference is the view's slack less the block's, at the port where it" \
   "is largest. The reset rows are shown without a verdict, because the" \
-  "view counts their one-period bound from the clock pin." \
+  "view counts their bound from the clock pin." \
   "" \
-  [format $row_format corner group ports check block view difference "at port" result] \
+  [format $row_format mode corner group ports check block view difference "at port" result] \
   {*}$rows \
   "" \
-  "Largest difference (ps), view less block, with the SDC's derates on" \
-  "the block. The view's delay arcs are derated like any cell (derated)," \
-  "or left without derates as the manifest asks of the SoC (exempt). The" \
-  "last pair adds the SoC SDC's port drivers to the derated case. Not" \
-  "checked." \
+  "Largest difference (ps), view less block, when the SoC derates the" \
+  "view's cell like any other (derated), and with the SoC SDC's port" \
+  "drivers on both sides (drivers). Not checked." \
   "" \
-  [format $note_format corner group check derated "at port" exempt "at port" drivers "at port"] \
+  [format $note_format mode corner group check derated "at port" drivers "at port"] \
   {*}$notes \
   ""
+set scope "[join $modes {, }] at [join $corners {, }]"
 if {[llength $failures]} {
   lappend text {*}[lmap failure $failures { string cat "FAIL " $failure }] ""
   lappend text "Liberty views FAIL against the flat block, [llength $failures] findings"
 } else {
-  lappend text "Liberty views PASS against the flat block at [join $corners {, }], within $tolerance ps"
+  lappend text "Liberty views PASS against the flat block in $scope, within $tolerance ps"
 }
 
 set channel [open $::env(COMPARE_OUT) w]
@@ -653,4 +709,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "compare: Liberty views within $tolerance ps of the flat block at [join $corners {, }]"
+puts "compare: Liberty views within $tolerance ps of the flat block in $scope"

@@ -10,6 +10,14 @@ import sys
 TABLES = {"cell_rise": ("delay", "rise"), "rise_transition": ("slew", "rise"),
           "cell_fall": ("delay", "fall"), "fall_transition": ("slew", "fall")}
 LAUNCH = {"rising_edge": "rise", "falling_edge": "fall"}
+CHECKS = ("setup_rising", "hold_rising", "setup_falling", "hold_falling")
+TREES = ("min_clock_tree_path", "max_clock_tree_path")
+CONSTRAINTS = {"rise_constraint": "rise", "fall_constraint": "fall"}
+DELAYS = {"cell_rise": "rise", "cell_fall": "fall"}
+
+# Largest difference allowed between a writer's figure and the same
+# figure measured without derates (ps). The writer prints five decimals.
+AGREEMENT_PS = 0.01
 
 
 def fail(message):
@@ -31,7 +39,7 @@ def group_end(text, start):
 
 
 def read_arcs(path):
-    """Loads and measured arcs: (port, related, launch) -> {(delay, transition): [(load, delay, slew)]}."""
+    """Loads, output arcs and the plain and derated checks and clock insertions measured on the flat block."""
     lines = open(path).read().splitlines()
     if not lines or lines[-1] != "end":
         fail(f"{path} ends early")
@@ -41,15 +49,77 @@ def read_arcs(path):
     template = head[1]
     loads = [float(value) for value in head[2:]]
     arcs = {}
+    measured = {}
     for number, line in enumerate(lines[1:-1], start=2):
         fields = line.split()
+        if fields[:1] == ["check"] and len(fields) == 7 and fields[3] in CHECKS and fields[4] in ("rise", "fall"):
+            measured[("check", *fields[1:5])] = (float(fields[5]), float(fields[6]))
+            continue
+        if fields[:1] == ["tree"] and len(fields) == 6 and fields[2] in TREES and fields[3] in ("rise", "fall"):
+            measured[("tree", fields[1], "", *fields[2:4])] = (float(fields[4]), float(fields[5]))
+            continue
         if (len(fields) != 9 or fields[0] != "arc" or fields[3] not in ("rise", "fall")
                 or fields[5] not in ("max", "min") or fields[6] not in ("rise", "fall")):
             fail(f"unparsed line {number} of {path}: {line}")
         port, related, launch = fields[1:4]
         load, delay, slew = (float(value) for value in (fields[4], fields[7], fields[8]))
         arcs.setdefault((port, related, launch), {}).setdefault((fields[5], fields[6]), []).append((load, delay, slew))
-    return template, loads, arcs
+    return template, loads, arcs, measured
+
+
+def derated_scalars(text, measured):
+    """Input checks and clock insertions of the model, replaced by the derated figures."""
+    # Each of the writer's figures must first agree with the one measured
+    # without derates, or the measurement is not the writer's.
+    pieces = []
+    position = 0
+    used = set()
+    worst = 0.0
+    for pin in re.finditer(r'^\s*pin\("([^"]+)"\) \{', text, re.M):
+        end = group_end(text, pin.start())
+        body = text[pin.start():end]
+        for timing in re.finditer(r"^\s*timing\(\) \{", body, re.M):
+            timing_start = pin.start() + timing.start()
+            group = text[timing_start:group_end(text, timing_start)]
+            kind = re.search(r"^\s*timing_type : (\w+);", group, re.M)
+            if not kind or kind.group(1) not in CHECKS + TREES:
+                continue
+            if kind.group(1) in CHECKS:
+                related = re.search(r'^\s*related_pin : "([^"]+)";', group, re.M)
+                if not related:
+                    fail(f"the {kind.group(1)} arc of {pin.group(1)} has no related pin")
+                key = ("check", pin.group(1), related.group(1), kind.group(1))
+                names = CONSTRAINTS
+            else:
+                key = ("tree", pin.group(1), "", kind.group(1))
+                names = DELAYS
+            tables = list(re.finditer(r'(\w+)\(scalar\) \{\s*values\("([^"]+)"\);\s*\}', group))
+            if not tables or any(table.group(1) not in names for table in tables):
+                fail(f"the {kind.group(1)} arc of {pin.group(1)} is not scalar")
+            for table in tables:
+                transition = names[table.group(1)]
+                figure = key + (transition,)
+                if figure not in measured:
+                    fail(f"no measurement of the {transition} {kind.group(1)} arc of {pin.group(1)}")
+                plain, derated = measured[figure]
+                writer = float(table.group(2))
+                if abs(writer - plain) > AGREEMENT_PS:
+                    fail(f"{transition} {kind.group(1)} of {pin.group(1)}: the writer gives {writer:.5f} ps, "
+                         f"the flat block without derates {plain:.5f} ps")
+                worst = max(worst, abs(writer - plain))
+                used.add(figure)
+                start = timing_start + table.start(2)
+                pieces += [text[position:start], f"{derated:.5f}"]
+                position = timing_start + table.end(2)
+    pieces.append(text[position:])
+    extra = sorted(set(measured) - used)
+    if extra:
+        fail(f"{len(extra)} measured checks or insertions have no arc in the model, first {' '.join(extra[0])}")
+    if not used:
+        fail("the model has no input checks")
+    print(f"derates: {len(used)} input checks and clock insertions replaced, the writer's within {worst:.4f} ps "
+          "of the same figures without derates")
+    return "".join(pieces)
 
 
 def output_arcs(text, template, loads, arcs):
@@ -173,8 +243,8 @@ def main():
     parser.add_argument("min_out")
     args = parser.parse_args()
 
-    raw = open(args.raw).read()
-    template, loads, arcs = read_arcs(args.arcs)
+    template, loads, arcs, measured = read_arcs(args.arcs)
+    raw = derated_scalars(open(args.raw).read(), measured)
     edits = output_arcs(raw, template, loads, arcs)
 
     for delay, library, out in (("max", args.library, args.out), ("min", args.min_library, args.min_out)):

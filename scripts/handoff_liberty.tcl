@@ -70,15 +70,6 @@ set raw $::env(HANDOFF_WORK)/[file tail $::env(HANDOFF_LIBERTY)].raw
 # HANDOFF_LIBRARY.
 write_timing_model -library_name $::env(HANDOFF_LIBRARY)_raw -cell_name $design $raw
 
-# ----------------------------------------------------------------------
-# Output arcs from the flat block
-# ----------------------------------------------------------------------
-
-# The writer builds each output arc from the driving cell's table alone,
-# so the output net's wire delay and slew are lost, and it keeps only
-# the latest arrival. Both arcs are therefore measured here at every
-# load of the writer's table, without derates as the writer leaves them
-# out.
 set channel [open $raw]
 set model [read $channel]
 close $channel
@@ -89,12 +80,144 @@ if {![regexp {lu_table_template\((\w+)\)\s*\{\s*variable_1\s*:\s*total_output_ne
 }
 set loads [lmap value [split $index ,] { string trim $value }]
 
-# set_load drops the SPEF parasitics of the output nets, so the SPEF is
-# read again after each load.
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+
+# The writer sets the SDC's derates aside while it works, so every arc
+# of the views is timed again below with them, as sign-off times the
+# block.
+set derates {}
+set channel [open $::env(HANDOFF_SDC)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_timing_derate\s} $line]} {
+    lappend derates [string trim $line]
+  }
+}
+close $channel
+if {![llength $derates]} {
+  puts "handoff: $::env(HANDOFF_SDC) sets no derates"
+  exit 1
+}
+
+proc apply_derates {} {
+  unset_timing_derate
+  foreach command $::derates {
+    eval $command
+  }
+}
+
+# ----------------------------------------------------------------------
+# Input checks and clock insertion
+# ----------------------------------------------------------------------
+
+# Each check is the writer's margin, the largest over the endpoints
+# that one clock edge captures: data delay less clock insertion plus
+# setup, or insertion less data delay plus hold. The paths are searched
+# to the port's own fanout, because a search that visits every endpoint
+# of the block takes about a second.
+proc input_checks {} {
+  set found [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set fanout [get_fanout -from $port -endpoints_only -flat]
+    if {![llength $fanout]} {
+      continue
+    }
+    foreach transition {rise fall} {
+      foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side -${transition}_from $port -to $fanout \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+        foreach end $ends {
+          set clock [$end target_clk]
+          if {$clock eq "NULL" || [$end is_output_delay]} {
+            continue
+          }
+          set points    [get_property $end points]
+          set data      [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          set insertion [sta::time_sta_ui [$end target_clk_delay]]
+          set check     [sta::time_sta_ui [$end margin]]
+          set margin    [expr {$side eq "max" ? $data - $insertion + $check : $insertion - $data + $check}]
+          set edge      [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+          set type      [expr {$side eq "max" ? "setup" : "hold"}]_$edge
+          set key       [list $name [get_full_name [lindex [$clock sources] 0]] $type $transition]
+          if {![dict exists $found $key] || $margin > [dict get $found $key]} {
+            dict set found $key $margin
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Earliest and latest arrival at the register clock pins, as
+# report_clock_latency gives them
+proc clock_insertion {} {
+  set found [dict create]
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [$clock sources] 0]]
+    utl::redirectStringBegin
+    report_clock_latency -digits 5 -clock $clock
+    set report [utl::redirectStringEnd]
+    set transition ""
+    foreach line [split $report \n] {
+      if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+        set transition [expr {$from eq $to ? $from : ""}]
+      } elseif {$transition ne "" && [regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+latency\s*$} $line -> early late]} {
+        dict set found [list $port min_clock_tree_path $transition] $early
+        dict set found [list $port max_clock_tree_path $transition] $late
+        set transition ""
+      }
+    }
+    foreach transition {rise fall} {
+      if {![dict exists $found [list $port min_clock_tree_path $transition]]} {
+        puts "handoff: no $transition latency of [get_name $clock] in report_clock_latency"
+        exit 1
+      }
+    }
+  }
+  return $found
+}
+
+# Without derates the figures must give back the writer's own, which
+# handoff_liberty.py checks before it puts in the derated ones.
 unset_timing_derate
+set plain_checks    [input_checks]
+set plain_insertion [clock_insertion]
+apply_derates
+set derated_checks    [input_checks]
+set derated_insertion [clock_insertion]
+if {$plain_insertion eq $derated_insertion} {
+  puts "handoff: the derates of $::env(HANDOFF_SDC) change no clock arrival"
+  exit 1
+}
+
 set arcs $::env(HANDOFF_WORK)/[file tail $::env(HANDOFF_LIBERTY)].arcs
 set channel [open $arcs w]
 puts $channel "template $template [join $loads { }]"
+foreach {kind plain derated} [list check $plain_checks $derated_checks tree $plain_insertion $derated_insertion] {
+  if {[lsort [dict keys $plain]] ne [lsort [dict keys $derated]]} {
+    puts "handoff: the derates change which $kind arcs the block has"
+    exit 1
+  }
+  dict for {key value} $plain {
+    puts $channel [format "%s %s %.5f %.5f" $kind [join $key { }] $value [dict get $derated $key]]
+  }
+}
+puts "derates: [dict size $derated_checks] input checks and [dict size $derated_insertion] clock insertions timed again"
+
+# ----------------------------------------------------------------------
+# Output arcs from the flat block
+# ----------------------------------------------------------------------
+
+# The writer builds each output arc from the driving cell's table alone,
+# so the output net's wire delay and slew are lost, and it keeps only
+# the latest arrival. Both arcs are therefore measured here, with the
+# derates, at every load of the writer's table.
+
+# set_load drops the SPEF parasitics of the output nets, so the SPEF is
+# read again after each load.
 foreach load $loads {
   set_load $load [all_outputs]
   read_parasitics $::env(HANDOFF_SPEF)

@@ -66,7 +66,7 @@ def expected_views(design):
             views.append((f"{design}.{mode}.{corner}.sdc", "constraints", corner, mode))
     views.append(("exceptions.txt", "timing exceptions and reasons", "", "func, shift"))
     views.append(("band.txt", "stage slack record", "SS", "mode func"))
-    views.append(("liberty_compare.txt", "Liberty views against the flat block", "SS, FF", "func"))
+    views.append(("liberty_compare.txt", "Liberty views against the flat block", "all", "func, shift"))
     return views
 
 
@@ -94,16 +94,21 @@ def main():
     report = json.loads((args.signoff / "report.json").read_text())
     judged = report.get("inputs", {})
 
-    def judged_sum(suffix):
-        found = [value for key, value in judged.items() if key.endswith(suffix)]
+    # An ECO's report also names the database that it started from, so
+    # an input is matched by its path when the name alone is not enough.
+    def judged_sum(path):
+        found = {key: value for key, value in judged.items() if key.endswith("/" + path.name)}
+        if len(found) > 1:
+            found = {key: value for key, value in found.items()
+                     if (args.project / key).resolve() == path.resolve()}
         if len(found) != 1:
-            fail(f"sign-off's report names {len(found)} inputs ending in {suffix}")
-        return found[0]
+            fail(f"sign-off's report names {len(found)} inputs that can be {path}")
+        return next(iter(found.values()))
 
     odb_sum = sha256(args.odb)
-    if odb_sum != judged_sum("/6_final.odb"):
+    if odb_sum != judged_sum(args.odb):
         fail(f"{args.odb} is not the database that sign-off judged")
-    if sums[f"{args.design}.gds"] != judged_sum("/6_final.gds"):
+    if sums[f"{args.design}.gds"] != judged_sum(args.odb.with_name("6_final.gds")):
         fail("the GDS is not the one that sign-off judged")
 
     rules_script = (args.signoff / "parasitics" / "SS.tcl").read_text()
@@ -186,14 +191,18 @@ def main():
         "  database with that SPEF and sign-off's Liberty list for the corner (its own",
         "  copies of the sequential libraries included), with the mode's SDC less",
         "  set_driving_cell. Its arcs carry the clock insertion and no port driver.",
-        "  write_timing_model leaves the derates out (5% on cells and nets, 10% on the",
-        "  SRAMs), so the SoC derates the block's arcs as it derates its own cells.",
+        "* Every arc carries sign-off's derates (5% on cells and nets, 10% on the SRAMs).",
+        "  write_timing_model sets them aside, so its input checks and clock insertions",
+        "  were timed again on the flat block with them, after the same figures without",
+        "  derates had given back the writer's. The SoC must exempt the block's cell from",
+        "  its own derates (set_timing_derate -cell_delay 1.0 on the cell, early and late).",
         "* Each mode and corner has a latest model (.lib, for read_liberty -max) and an",
         "  earliest one (.min.lib, for read_liberty -min) of the same cell and input checks.",
-        "  Their output arcs were timed on the flat block with the SPEF at each load of the",
-        "  table, so they carry the output net's wire delay. A table's index is the pin's",
-        "  capacitance, the block's own output net, plus the SoC load, which the constraints",
-        "  set to 10 fF. liberty_compare.txt sets each pair against the flat block.",
+        "  Their output arcs were timed on the flat block with the SPEF and the derates at",
+        "  each load of the table, so they carry the output net's wire delay. A table's",
+        "  index is the pin's capacitance, the block's own output net, plus the SoC load,",
+        "  which the constraints set to 10 fF. liberty_compare.txt sets each pair against",
+        "  the flat block, both timed with the derates.",
         "* scan_en and scan_mode have no arcs in either model, because each mode holds",
         "  them by case analysis. The reset pins carry only the setup arc of their",
         "  one-period bound, and no hold arc (exceptions.txt).",
