@@ -229,9 +229,16 @@ foreach entry $patch_registers {
   }
   dict set patch_inst $name [create_inst $scan_cell [db_name $name]]
 }
+# The patch netlist is mapped at SS without the flow's repair, and its
+# popcount and add missed setup by 109 ps at SS in RVT and LVT (first
+# ECO run), so the cone takes the SLVT flavour of each cell.
 foreach entry $patch_cells {
   lassign $entry name cell
-  dict set patch_inst $name [create_inst $cell eco_[plain_name $name]]
+  regsub {_(R|L)$} $cell {_SL} fast
+  if {[$db findMaster $fast] eq "NULL"} {
+    set fast $cell
+  }
+  dict set patch_inst $name [create_inst $fast eco_[plain_name $name]]
 }
 
 # Leaves are nets of release 1.3 (register outputs and ports) or the
@@ -252,7 +259,23 @@ foreach entry $patch_leaves {
       if {$bterm eq "NULL"} {
         stop "no port $net"
       }
-      dict set patch_net $net [$bterm getNet]
+      # New loads go behind the port's input buffer, which the sign-off
+      # wants between every input port and logic.
+      set port_net [$bterm getNet]
+      set buffered ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+          set buffered [output_net [$iterm getInst]]
+          break
+        }
+      }
+      if {$buffered eq ""} {
+        set buffer [create_inst BUFx2_ASAP7_75t_R eco_input_[plain_name $net]]
+        connect $buffer A $port_net
+        set buffered [create_net eco_input_net_[plain_name $net]]
+        connect $buffer Y $buffered
+      }
+      dict set patch_net $net $buffered
     }
     constant {
       dict set patch_net $net [tie_net $source]
@@ -427,6 +450,31 @@ proc endpoints_of {inst} {
   lsort -unique $ends
 }
 
+# Moves the loads of net inside cone that serve only data_inst to
+# another net, through buffers that serve more.
+proc rewire {net target data_inst cone} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [lsearch -exact $cone $load] < 0} continue
+    if {[endpoints_of $load] eq [list $data_inst]} {
+      touch $net
+      $iterm disconnect
+      $iterm connect $target
+      touch $target
+      incr moved
+    } elseif {[is_buffer $load]} {
+      incr moved [rewire [output_net $load] $target $data_inst $cone]
+    } else {
+      stop "[$load getName] takes the select's term to other bits"
+    }
+  }
+  if {!$moved} {
+    stop "no load of [$net getName] serves the bit alone"
+  }
+  return $moved
+}
+
 set select_nets [select_nets $id_select]
 set select_q [[$id_select findITerm QN] getNet]
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -469,32 +517,47 @@ for {set bit 0} {$bit < 32} {incr bit} {
   if {![llength $ties]} {
     stop "no gate input of [$data_inst getName] carries the word-0 select"
   }
-  if {!$shared} {
-    foreach tie $ties {
-      lassign $tie iterm value
+  # A gate that serves this bit alone has its select input tied. A gate
+  # shared with other bits keeps its input, and the loads of its output
+  # inside this bit's cone take the gate's value with the select low
+  # (for a two-input AND, OR, NAND or NOR that is a constant or the other
+  # input), so the other bits keep the term.
+  set cone [cone_insts [$data_inst findITerm D]]
+  foreach tie $ties {
+    lassign $tie iterm value
+    set gate [$iterm getInst]
+    if {[endpoints_of $gate] eq [list $data_inst]} {
       touch [$iterm getNet]
       $iterm disconnect
       $iterm connect [tie_net $value]
-      note "ID bit $bit cleared: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] tied to $value"
+      note "ID bit $bit cleared: [$gate getName]/[[$iterm getMTerm] getName] tied to $value"
+      continue
     }
-    continue
+    set master [[$gate getMaster] getName]
+    if {![regexp {^(AND|OR|NAND|NOR)2x} $master -> function]} {
+      stop "[$gate getName] ($master) carries the word-0 select to other bits"
+    }
+    set other ""
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && $input ne $iterm} {
+        set other [$input getNet]
+      }
+    }
+    set passes [expr {$function in {AND NAND} ? $value == 1 : $value == 0}]
+    set inverts [expr {$function in {NAND NOR}}]
+    if {!$passes} {
+      set cofactor [tie_net [expr {$function in {AND NOR} ? 0 : 1}]]
+    } elseif {!$inverts} {
+      set cofactor $other
+    } else {
+      set inverter [create_inst INVx1_ASAP7_75t_R eco_id_invert_$bit]
+      connect $inverter A $other
+      set cofactor [create_net eco_id_invert_net_$bit]
+      connect $inverter Y $cofactor
+    }
+    set moved [rewire [output_net $gate] $cofactor $data_inst $cone]
+    note "ID bit $bit cleared: [$gate getName] ($master) is shared, $moved of its loads in the bit's cone take [$cofactor getName]"
   }
-
-  # Synthesis may share the select's term among every set bit of ID. A
-  # tie would then clear them all, so the bit's next state is masked
-  # instead while a read of word 0 is taken.
-  set select_n [create_inst OR2x2_ASAP7_75t_R eco_id_select_n_$bit]
-  connect $select_n A [[$strobe findITerm QN] getNet]
-  connect $select_n B $select_q
-  set select_n_net [create_net eco_id_select_n_net_$bit]
-  connect $select_n Y $select_n_net
-  set mask [create_inst AND2x2_ASAP7_75t_R eco_id_mask_$bit]
-  connect $mask A [[$data_inst findITerm D] getNet]
-  connect $mask B $select_n_net
-  set masked [create_net eco_id_mask_net_$bit]
-  connect $mask Y $masked
-  connect $data_inst D $masked
-  note "ID bit $bit cleared: the select's term is shared by $shared gates, so [$data_inst getName] is masked while word 0 is read"
 }
 
 # ----------------------------------------------------------------------
@@ -778,16 +841,28 @@ proc sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Worst slack over both corners: find_timing_paths gives the first
+# corner's path alone unless it is named.
 proc path_slack {delay through to} {
   if {$through eq $to} {
-    set paths [find_timing_paths -path_delay $delay -to $to -group_path_count 1]
-  } else {
-    set paths [find_timing_paths -path_delay $delay -through $through -to $to -group_path_count 1]
+    set slack [get_property $to [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+    return [expr {$slack eq "" ? "INF" : $slack}]
   }
-  if {![llength $paths]} {
-    return INF
+  set worst INF
+  foreach corner {slow fast} {
+    if {$through eq $to} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -to $to -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -through $through -to $to -group_path_count 1]
+    }
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "INF" || $slack < $worst} {
+        set worst $slack
+      }
+    }
   }
-  get_property [lindex $paths 0] slack
+  return $worst
 }
 
 proc clock_of {inst} {
@@ -840,6 +915,11 @@ proc report_new_paths {title} {
   }
   note [format "%s: %d new paths, worst setup %s ps, worst hold %s ps, %d below their hold margin" \
           $title [llength $::new_paths] $worst_setup $worst_hold [llength $short]]
+  # The estimate read 480 ps where the sign-off found -109 ps before the
+  # corners were timed apart, so a new path keeps 30 ps of setup here.
+  if {$worst_setup ne "INF" && $worst_setup < 30} {
+    stop "a new path has $worst_setup ps of setup slack on the estimate"
+  }
   return $short
 }
 

@@ -21,8 +21,7 @@ gds   = "build/hawkbit_tac_eco/results/asap7/hawkbit_tac/base/6_final.gds"
 [frozen]
 start  = "build/hawkbit_tac/results/asap7/hawkbit_tac/base/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "ports"]
-except = ["FILLER*"]
-reason = "filler cells are taken out where the new cells go and the gaps are filled again"
+reason = "the ECO adds cells in free sites and keeps every cell, pin and port of release 1.3"
 
 # ----------------------------------------------------------------------
 # ECO size
@@ -31,3 +30,14 @@ reason = "filler cells are taken out where the new cells go and the gaps are fil
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# cells that the patch netlist and the script give (eco/erase_count.tcl)
+[[goal]]
+figure = "cells_added"
+max    = 176
+
+# 48 nets of release 1.3 lose their wires and 176 are new; the first ECO
+# run's detailed route moved 163 neighbours besides
+[[goal]]
+figure = "nets_rerouted"
+max    = 387
