@@ -33,8 +33,35 @@ reason from a report, a review finding or a failing test.
 A release is signed off only when the sign-off command gives SIGNOFF
 PASS and every record of the project's own passes too. Release 1.3 is signed off: in run `release-1.3` a clean `make signoff` gave SIGNOFF PASS with 29 checks, the record compared, and every record passed, the stage slack band among them (117.3 ps against 150). Releases 1.0 to 1.2 are not signed off, since their band records failed. `signoff/pending` lists nothing.
 
+Release 1.4, which adds `ERASE_COUNT` (0x0B4) and moves `ID` to
+0x5441_4302 as a functional ECO on release 1.3's database, is not signed
+off: its first ECO database failed five sign-off checks, and a second run
+with the fixes is in progress (`runs/release_1_4.rst`).
+
 Not signed off as exact figures: every path through the SRAMs rests on
 their typical-only timing view.
+
+## Release 1.4 (in progress)
+
+Release 1.4 is release 1.3 with the erasure count, made as an ECO.
+Release 1.3's RTL, constraints and flow are unchanged, and `make signoff`
+still rebuilds it. The RTL, model and testbench changes are patches in
+`eco/patches`. `make eco` applies them to a copy, synthesizes it with
+release 1.3's settings, and runs `eco/erase_count.tcl` on release 1.3's
+final database: new cells from the patch netlist, connected by query,
+placed with every cell of release 1.3 locked, linked into the scan
+chains of their own leaf, timed for hold, and routed incrementally in
+one session. `make eco-signoff` runs the sign-off command with
+`signoff/hawkbit_tac_eco.toml` and the records, and `make eco-handoff`
+writes the views. `make eco-route-trial` is the one-buffer route trial.
+
+| Command (run `release-1.4`) | Result |
+|---|---|
+| `make signoff` in a clean clone of 29c5a10 | SIGNOFF PASS, 29 checks, record compared; setup +19.5 ps, hold +4.1 ps, as run release-1.3 |
+| route trial, one buffer | router kept the routed nets (under 100 violations in its first iteration); killed for memory at 90% of it |
+| `make eco`, first run | 176 cells added, 0 moved, 48 nets unwired and rerouted with 163 neighbours, 0 DRC after 44 minutes of detailed routing |
+| `signoff run signoff/hawkbit_tac_eco.toml --record` | SIGNOFF FAIL: equivalence and rtl at `csr_rdata[0]`, setup -108.8 ps on the new count, `rst_n` without an input buffer, an unused frozen exception |
+| `make eco`, second run | in progress |
 
 ## Release 1.3
 
@@ -140,7 +167,9 @@ on which the fill is placed; ECO and fill have keys of their own. The stages of 
 seven threads (56 of them in detailed routing, about 28 in the swap and
 recovery stages and 9 in the ECO and its checks), the sign-off command
 about 12 minutes, the records about 35, most of it the SDF shift, and
-the hand-off about 45.
+the hand-off about 35 at three threads. In run release-1.4, on a
+machine shared with other runs, the same stages took about 215
+minutes (detailed routing 104) and the sign-off command 28.
 `BAND_STAGE=5_1_grt make band` records the band on any stage's database.
 Releases are built at NUM_CORES = 7, the Makefile's default. Placement
 and routing depend on the thread count, so a build at another count
@@ -151,6 +180,14 @@ testbenches in `tests/unit/` are run by hand (their scripts there say
 how).
 
 ## Hand-off views
+
+The Liberty views carry the block's 5% OCV: every input check, clock
+insertion and output arc is timed on the flat block with the sign-off
+derates, so the SoC must not derate the block's cell again (the
+integration notes give the commands). Views of releases 1.1 to 1.3 carry
+no derates and are up to 26 ps optimistic at their inputs.
+`make eco-handoff` writes the same set for the ECO design into
+`build/hawkbit_tac_eco/handoff/`.
 
 `make handoff`, run after `make signoff`, writes the views for the SoC
 into `build/hawkbit_tac/handoff/` from the routed database and the last
@@ -166,7 +203,7 @@ make's command line, which would enter the stage keys):
 | parasitics | `hawkbit_tac.{SS,TT,FF}.spef` (one set of RC rules, so the three are equal) |
 | constraints | `hawkbit_tac.{func,shift}.{SS,TT,FF}.sdc` with the mean clock arrivals as numbers, `exceptions.txt` |
 | stage slack record | `band.txt`, every pipeline stage at SS, arithmetic stages marked |
-| Liberty check | `liberty_compare.txt`, the func views at SS and FF against the flat block's port paths |
+| Liberty check | `liberty_compare.txt`, the views of both modes at SS, TT and FF against the flat block's port paths, both with the 5% derates |
 | manifest | `MANIFEST`, the run, the commit, each file's size and checksum |
 
 The integration notes (`doc/integration.rst`) describe the outline, pins,
