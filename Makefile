@@ -234,12 +234,13 @@ handoff: $(RESULTS)/6_final.gds
 
 # The ECO's own views, from its final database and the last run of its
 # sign-off configuration. The script stops on a missing input, so the
-# target asks for no layout stage.
+# target asks for no layout stage. The band record counts the erasure
+# count's 14 status registers, as in the ECO's records.
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
 
 eco-handoff:
 	RESULTS_DIR=$(abspath $(ECO_RESULTS)) SIGNOFF_DIR=$(abspath $(ECO_SIGNOFF_OUT)) PYTHON=$(PYTHON) THREADS=$(NUM_CORES) \
-	    HANDOFF_PENDING=eco_liberty scripts/handoff.sh $(ECO_BUILD)/handoff
+	    HANDOFF_PENDING=eco_liberty BAND_STATUS_REGISTERS=14 scripts/handoff.sh $(ECO_BUILD)/handoff
 
 # ----------------------------------------------------------------------
 # Functional ECO: erasure count

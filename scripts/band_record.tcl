@@ -5,9 +5,11 @@
 # Reads a database (RECORD_ODB, else PLACED_ODB) at the slow corner in
 # mode func (BAND_SDC, by default constraints/func.sdc, with the scan
 # controls held at 0), and groups the functional data pins of the
-# registers by stage (scripts/band_stages.tcl). Scan pins are left out.
+# registers by stage (scripts/band_stages.tcl). Status registers
+# (scripts/band_status.tcl) are shown apart. Scan pins are left out.
 # Once the clock tree is built, clocks are propagated.
 source [file join [file dirname [info script]] band_stages.tcl]
+source [file join [file dirname [info script]] band_status.tcl]
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -132,10 +134,22 @@ set others     {}
 set outside    0
 set from_map   {}
 set reset_pins {}  ;# registers, as path start points
+set status_pins      {}
+set status_registers 0
 foreach register [all_registers -edge_triggered] {
   set instance [get_full_name $register]
   if {[regexp $band_reset_source $instance]} {
     lappend reset_pins $register
+  }
+  set status [band_status_of $instance]
+  if {$status ne ""} {
+    incr status_registers
+    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+      if {![get_property $pin is_clock] && [get_property $pin lib_pin_name] ni {SE SI}} {
+        dict lappend status_pins $status $pin
+      }
+    }
+    continue
   }
   lassign [band_stage_of $instance] stage unit local mapped
   if {$stage eq "outside"} {
@@ -193,6 +207,14 @@ if {![dict size $stage_pins]} {
 }
 if {![llength $reset_pins]} {
   puts "BAND FAIL: no reset source register matches $band_reset_source"
+  exit 1
+}
+
+# Where the design is known to hold status registers, their count is
+# given, so that a renamed one cannot leave the class unseen.
+if {[info exists ::env(BAND_STATUS_REGISTERS)] && $::env(BAND_STATUS_REGISTERS) ne "" &&
+    $status_registers != $::env(BAND_STATUS_REGISTERS)} {
+  puts "BAND FAIL: $status_registers status registers found, $::env(BAND_STATUS_REGISTERS) expected"
   exit 1
 }
 
@@ -263,6 +285,10 @@ set reset_copy_worst {}
 foreach group [dict keys $resets] {
   dict set reset_copy_worst $group [worst_of [dict get $resets $group]]
 }
+set status_worst {}
+foreach group [dict keys $status_pins] {
+  dict set status_worst $group [worst_of [dict get $status_pins $group]]
+}
 set_false_path -from $reset_pins
 set data_worst {}
 foreach stage $order {
@@ -303,6 +329,15 @@ puts [format "%-28s %9s %9s  %s" "shadow or reset copy" "WNS (ps)" endpoints "wo
 foreach table [list $shadow_worst $reset_copy_worst] {
   foreach group [lsort [dict keys $table]] {
     lassign [dict get $table $group] worst failing total count worst_pin
+    puts [format "%-28s %9s %9d  %s" $group [ps $worst] $count $worst_pin]
+  }
+}
+
+if {[dict size $status_worst]} {
+  puts ""
+  puts [format "%-28s %9s %9s  %s" "status" "WNS (ps)" endpoints "worst endpoint"]
+  foreach group [lsort [dict keys $status_worst]] {
+    lassign [dict get $status_worst $group] worst failing total count worst_pin
     puts [format "%-28s %9s %9d  %s" $group [ps $worst] $count $worst_pin]
   }
 }

@@ -6,11 +6,14 @@
 set -uo pipefail
 build=${1:?build folder required}
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=$root/build/hawkbit_tac/results/asap7/hawkbit_tac/base
+results=${RESULTS_DIR:-$root/build/hawkbit_tac/results/asap7/hawkbit_tac/base}
 netlist=${2:-$results/6_final.v}
 # The clock tree stage relinks the chains by leaf and records the new
 # order beside the placement record, so that one is used where it exists.
-chains=${3:-$(ls "$(dirname "$netlist")"/scan_chains_cts.tsv "$(dirname "$netlist")"/scan_chains.tsv 2> /dev/null | head -n 1)}
+chains=${3:-}
+for name in scan_chains_cts.tsv scan_chains.tsv; do
+  [ -z "$chains" ] && [ -s "$(dirname "$netlist")/$name" ] && chains=$(dirname "$netlist")/$name
+done
 chain_count=16
 time_limit=600
 

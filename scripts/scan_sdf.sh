@@ -10,7 +10,10 @@ build=${1:?build folder required}
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=${RESULTS_DIR:-$root/build/hawkbit_tac/results/asap7/hawkbit_tac/base}
 netlist=${2:-$results/6_final.v}
-chains=${3:-$(ls "$(dirname "$netlist")"/scan_chains_cts.tsv "$(dirname "$netlist")"/scan_chains.tsv 2> /dev/null | head -n 1)}
+chains=${3:-}
+for name in scan_chains_cts.tsv scan_chains.tsv; do
+  [ -z "$chains" ] && [ -s "$(dirname "$netlist")/$name" ] && chains=$(dirname "$netlist")/$name
+done
 odb=${SCAN_ODB:-$results/6_final.odb}
 parasitics=${SIGNOFF_DIR:-$root/build/signoff/hawkbit_tac}/parasitics
 corners=${SCAN_CORNERS:-SS FF}

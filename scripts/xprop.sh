@@ -3,11 +3,13 @@
 # xprop.sh : four-state reset test of the gate netlist
 # ======================================================================
 # usage: scripts/xprop.sh BUILD_DIR [NETLIST [+reset_cycles=N]]
+#        XPROP_BENCH names the testbench of a patched design.
 set -uo pipefail
 build=${1:?build folder required}
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=$root/build/hawkbit_tac/results/asap7/hawkbit_tac/base
+results=${RESULTS_DIR:-$root/build/hawkbit_tac/results/asap7/hawkbit_tac/base}
 netlist=${2:-$results/6_final.v}
+bench=${XPROP_BENCH:-$root/tb/xprop_tb.v}
 shift $(( $# < 2 ? $# : 2 ))
 time_limit=600
 
@@ -20,7 +22,7 @@ fail() {
 for tool in iverilog vvp awk timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$netlist" "$root/tb/xprop_tb.v"; do
+for file in "$netlist" "$bench"; do
   [ -s "$file" ] || fail "missing input $file"
 done
 mkdir -p "$build" || fail "cannot create $build"
@@ -84,8 +86,9 @@ grep -q 'mem\[addr_in\] <= wd_in;'          "$models/fakeram_256x64.v" || fail "
 # ----------------------------------------------------------------------
 
 echo "netlist  $netlist"
+echo "bench    $bench"
 if ! iverilog -g2012 -o "$build/xprop.vvp" -s xprop_tb \
-    "$root/tb/xprop_tb.v" "$netlist" "$models/cells_r.v" "$models/cells_l.v" "$models/cells_sl.v" \
+    "$bench" "$netlist" "$models/cells_r.v" "$models/cells_l.v" "$models/cells_sl.v" \
     "$models/fakeram_256x64.v" > "$build/xprop_build.log" 2>&1; then
   tail -5 "$build/xprop_build.log"
   fail "Icarus build (see $build/xprop_build.log)"
