@@ -389,7 +389,9 @@ def test_rounding_edges():
 
 def test_vectors():
     committed = gc.DEFAULT_OUT
-    names = sorted(os.listdir(committed)) if os.path.isdir(committed) else []
+    # Sub-folders hold cases of their own generators (the ECO's, for one).
+    names = sorted(name for name in os.listdir(committed)
+                   if os.path.isfile(os.path.join(committed, name))) if os.path.isdir(committed) else []
     check("committed vectors present", len(names) == 4 * len(gc.CASES),
           "%d files, LANES %d" % (len(names), LANES))
 
