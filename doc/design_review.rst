@@ -221,5 +221,5 @@ and hold. Three cases were found.
    * - DR-23
      - medium
      - The new ``ID`` needs a removal as well as an addition. Cells added on existing nets can add the bit-1 term but cannot remove bit 0, so ``ID`` would read 0x5441_4303 and equivalence would fail at ``csr_rdata[0]``.
-     - The bit-0 term of the word-0 select is tied to its inactive value by a tie cell, and bit 1 gets an OR input. Both nets are on the touched list. Release 1.3's netlist shares the word-0 term among the nine set bits of ``ID``, so a tie would clear all of them, and the ECO masks bit 0's next state while word 0 is read instead (specification, section 6).
+     - The bit-0 term of the word-0 select is tied to its inactive value by a tie cell, and bit 1 gets an OR input. Both nets are on the touched list. Release 1.3's netlist shares the word-0 term among the nine set bits of ``ID``, so a tie would clear all of them. The ECO instead moves the loads of the shared gate that serve bit 0 alone to the gate's value with word 0 unselected, its cofactor (specification, section 6).
      - Equivalence of the ECO netlist with the synthesis of the patched RTL; the patched testbench, which reads ``ID`` and ``ERASE_COUNT`` in the first cycle after each reset.

@@ -550,9 +550,12 @@ word 0. Bit 1 gets an OR input that is high while a read of word 0 is
 taken. Release 1.3's netlist forms the word-0 term once (read taken and
 word 0 selected) and shares it among the nine bits that ``ID`` sets (0,
 8, 9, 14, 16, 22, 26, 28 and 30), so no gate input carries it to bit 0
-alone and a tie cell would clear all nine. The ECO therefore masks bit
-0's next state with the inverse of that term instead. The script tries
-the tie first and takes the mask only when the term is shared.
+alone and a tie cell would clear all nine. The ECO therefore keeps that
+gate and moves those loads of its output that serve bit 0 alone to the
+value the gate has while word 0 is not selected (its cofactor: a constant
+or the gate's other input, inverted for a NAND or NOR). The other eight
+bits keep the term. The script ties the select input of a gate that
+serves bit 0 alone, and takes the cofactor only where the gate is shared.
 
 Synthesis maps to RVT and LVT cells of every function of the kit. The
 platform's list of excluded cells also drops the fractional drives
