@@ -14,3 +14,18 @@ hawkbit_tac,setup_slack_ns,0.019537
 hawkbit_tac,synth_cells,101912
 hawkbit_tac,timed_endpoints,37544
 hawkbit_tac,wire_length_um,357962
+hawkbit_tac_eco,bench_correction_latency,14
+hawkbit_tac_eco,bench_retry_cycles,8484
+hawkbit_tac_eco,cell_area_um2,10093.5
+hawkbit_tac_eco,core_area_um2,27556.6
+hawkbit_tac_eco,die_area_um2,29039.1
+hawkbit_tac_eco,excepted_endpoints,2088
+hawkbit_tac_eco,exceptions,8
+hawkbit_tac_eco,hold_slack_ns,0.00331
+hawkbit_tac_eco,max_delays_ns,10.909
+hawkbit_tac_eco,period_ns,0.909
+hawkbit_tac_eco,power_mw,57.417
+hawkbit_tac_eco,setup_slack_ns,0.020093
+hawkbit_tac_eco,synth_cells,102125
+hawkbit_tac_eco,timed_endpoints,37605
+hawkbit_tac_eco,wire_length_um,359658

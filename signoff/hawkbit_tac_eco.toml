@@ -31,13 +31,16 @@ reason = "the ECO adds cells in free sites and keeps every cell, pin and port of
 figure = "cells_moved"
 max    = 0
 
-# cells that the patch netlist and the script give (eco/erase_count.tcl)
+# cells that the patch netlist and the script give (eco/erase_count.tcl):
+# 15 registers, 129 cone cells, 15 read terms, 14 OR inputs, the ID bit-1
+# term; no hold buffer and, with the cofactor rewire, no cell for ID bit 0
 [[goal]]
 figure = "cells_added"
-max    = 176
+max    = 174
 
-# 48 nets of release 1.3 lose their wires and 176 are new; the first ECO
-# run's detailed route moved 163 neighbours besides
+# the script touches 224 nets (50 of release 1.3 lose their wires, the
+# rest are new); the first ECO run's detailed route moved 163 neighbours
+# of release 1.3 besides, which bounds the figure at 387
 [[goal]]
 figure = "nets_rerouted"
 max    = 387
