@@ -205,7 +205,18 @@ clean:
 # ----------------------------------------------------------------------
 
 .PHONY: ci ci-function ci-model ci-unit
-ci: ci-function ci-model ci-unit ci-flow ci-eco
+# The flow part (synthesis, floorplan and global placement with their
+# checks, about 20 minutes) runs beside the function, model, unit and ECO
+# checks (about 12 minutes together), with its log printed after them, so
+# that CI takes about as long as the flow part. Either failing fails it.
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-flow > $(BUILD)/ci-flow.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory -k ci-function ci-model ci-unit ci-eco; status=$$?; \
+	wait $$flow; flow_status=$$?; \
+	echo "== ci-flow, run beside the checks above"; cat $(BUILD)/ci-flow.log; \
+	if [ $$flow_status -ne 0 ]; then echo "ci: ci-flow failed"; status=1; fi; \
+	exit $$status
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci-function
