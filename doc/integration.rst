@@ -480,25 +480,27 @@ fractional drives and whose SRAM clocks arrive about 10 ps before the
 mean register clock at SS. The views of release 1.3 come from run
 release-1.3, in which the timing ECO took 88 cells to faster flavours
 and the erasure unit's error registers have clock buffers of their own.
-Pins, outline, straps and budgets are unchanged. The figures that moved
-are given in the following table.
+The views of release 1.4 come from run release-1.4, whose ECO design is
+release 1.3 rebuilt in that run with the 174 cells of the erasure count
+added and no cell moved. Pins, outline, straps and budgets are
+unchanged. The figures that moved are given in the following table.
 
 .. table::
 
-   ================================== ============== =============== =============== ===============
-   Figure                             close-1        release-1.1     release-1.2     release-1.3
-   ================================== ============== =============== =============== ===============
-   setup slack, func SS               +17.2 ps       +16.1 ps        +27.2 ps        +19.5 ps
-   hold slack, func FF                +0.3 ps        +2.5 ps         +5.3 ps         +4.1 ps
-   mean clk arrival at SS             320 ps         344 ps          342 ps          342 ps
-   csr_clk against clk at SS          +27 ps         +19 ps          +29 ps          +29 ps
-   power of one instance (workload)   57.2 mW        57.8 mW         57.4 mW         57.4 mW
-   static IR drop                     1.35%          1.38%           1.39%           1.39%
-   utilization, start and routed      56.5%, 58.5%   57.0%, 59.1%    55.3%, 57.3%    55.3%, 57.3%
-   scan flops on clk chains           559 or 560     573 or 574      573 or 574      573 or 574
-   ================================== ============== =============== =============== ===============
+   ================================== ============== =============== =============== =============== ================
+   Figure                             close-1        release-1.1     release-1.2     release-1.3     release-1.4
+   ================================== ============== =============== =============== =============== ================
+   setup slack, func SS               +17.2 ps       +16.1 ps        +27.2 ps        +19.5 ps        +19.0 ps
+   hold slack, func FF                +0.3 ps        +2.5 ps         +5.3 ps         +4.1 ps         +3.4 ps
+   mean clk arrival at SS             320 ps         344 ps          342 ps          342 ps          343 ps
+   csr_clk against clk at SS          +27 ps         +19 ps          +29 ps          +29 ps          +29 ps
+   power of one instance (workload)   57.2 mW        57.8 mW         57.4 mW         57.4 mW         57.4 mW
+   static IR drop                     1.35%          1.38%           1.39%           1.39%           1.39%
+   utilization, start and routed      56.5%, 58.5%   57.0%, 59.1%    55.3%, 57.3%    55.3%, 57.3%    55.3%, 57.4%
+   scan flops on clk chains           559 or 560     573 or 574      573 or 574      573 or 574      573 to 588
+   ================================== ============== =============== =============== =============== ================
 
-The Liberty views of releases 1.1 to 1.3 need the SLVT Liberty of the kit beside
+The Liberty views of releases 1.1 to 1.4 need the SLVT Liberty of the kit beside
 the RVT and LVT sets at an SoC top that reads the netlist.
 
 Liberty views against the flat block

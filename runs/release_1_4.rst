@@ -33,10 +33,10 @@ All runs were made at NUM_CORES = 7 from committed files.
                 eco-records``, ``make eco-handoff`` at three threads
    release-1.4  one clean clone, first of f2df307: ``make signoff
                 NUM_CORES=7`` (release 1.3 rebuilt from synthesis), then,
-                in the same folder pulled to @R15_COMMIT@, ``make eco``,
+                in the same folder pulled to b82629b, ``make eco``,
                 ``make eco-route-trial``, ``make eco-signoff`` with
                 ``SIGNOFF_ARGS=--release`` (sign-off and records) and
-                ``make eco-handoff``
+                ``HANDOFF_RUN=release-1.4 make eco-handoff NUM_CORES=3``
    ============ ============================================================
 
 The pull in run release-1.4 changed no input of release 1.3's stages
@@ -121,7 +121,32 @@ iteration takes about as long as in a full route. The kernel killed it
 for memory at 90% of that iteration, beside the sign-off run of release
 1.3.
 
-@R15_TRIAL@
+The second trial ran in release-1.4 as ``make eco-route-trial`` on the
+final database of release 1.3 as rebuilt there, at seven threads, beside
+the ECO's sign-off, and finished:
+
+.. code-block:: text
+
+   route_trial: 2 nets lose their wires: trial_net8152 _003458_
+   route_trial: incremental global route done after 9 s
+   [INFO DRT-0267] elapsed time = 00:12:40   (pin access)
+   iteration 0: 100 violations, 24.5 min; 1: 95, 16.9 min; 2: 95, 1.2 min; 3: 0, 1.0 min
+   route_trial: detailed route done after 3442 s
+   route_diff: 69523 nets before, 69524 after
+   route_diff: 48 rerouted, 1 added, 0 removed, 4 without wires after
+
+One buffer thus rerouted 49 nets: its two nets and 47 neighbours, 12 of
+them clock nets (the roots of the gated trees among them), in 57
+minutes, 44 of them in the detailed router and nearly all of that in
+its first two iterations over the whole block. The four nets without
+wires are the unread address pins of release 1.3. The router keeps the
+routed nets, so the ECO could route in place and the fallback of DR-21
+(a full route from the kept guides) was not needed; its time is that of
+a full route's first iterations, whatever the size of the change, and it
+moves neighbours and clock nets. The ECO's 368 rerouted nets in
+release-1.4 hold its 224 touched nets (174 new, 50 unwired), so about 144
+are neighbours; the figure is within the goal
+of 387.
 
 4. ECO runs
 ===========
@@ -163,7 +188,14 @@ eco-run-1): pin access 9.5 minutes, two iterations over the whole block
 (21.6 and 22.2 minutes, 861 and 318 violations), then three on their
 windows only (under 2 minutes each) down to 0.
 
-@R15_ECO@
+In release-1.4 the script's report was the same line for line, on
+release 1.3 as rebuilt in that run (placement is unchanged from any build
+of release 1.3, since the ECO keeps it), except for the times: global
+route 140 s, detailed route 3,077 s. The detailed router took 40 minutes:
+pin access 8.2 minutes, two iterations over the whole block (17.4 and
+17.8 minutes, 853 and 306 violations), then 300, 4 and 0 violations in
+under 5 minutes. ``make eco`` as a whole, from the synthesis of the patch
+(made ahead) to the GDS, took 59 minutes.
 
 5. Sign-off, frozen check and goals
 ===================================
@@ -212,7 +244,35 @@ goals:
       bench_retry_cycles 8484, bench_correction_latency 14
    cells_removed 0, cells_resized 0
 
-@R15_SIGNOFF@
+In release-1.4, release 1.3 rebuilt by ``make signoff`` gave SIGNOFF
+PASS with 29 checks, the record of release 1.3 compared (setup +20.3 ps
+at func SS, hold +3.8 ps at FF; 91 timing-ECO moves against 88 in
+pre-1.4, so the routed database differs slightly from pre-1.4's, as
+between earlier rebuilds), and ``records: all passed`` with the band at
+115.7 ps. The sign-off command took 28 minutes and the records about an hour,
+beside the ECO. The ECO's sign-off with ``--release`` (30 minutes, beside
+the route trial and release 1.3's records) gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+      placement 0 changes, pins 0 changes, pin_order 0 changes,
+      outline 0 changes, ports 0 changes
+   PASS  goals        6 of 6 items passed
+      cells_moved 0 (at most 0), cells_added 174 (at most 174),
+      nets_rerouted 368 (at most 387), die_area_um2 29039 (at most 29040),
+      bench_retry_cycles 8484, bench_correction_latency 14
+   PASS  record       17 of 17 items passed   (against eco-run-2's figures)
+   cells_removed 0, cells_resized 0
+   drc: 0 beyond stock, 32,389 stock markers (32,236 in release 1.3 as rebuilt)
+   ir: 1.39%, power 57.42 mW, leakage at TT 1.060 mW (1.059 in release 1.3)
+   SIGNOFF PASS hawkbit_tac_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Equivalence and rtl compare the ECO netlist with the patched RTL's
+synthesis and with the patched RTL; gate simulation runs the patched
+testbench on the ECO netlist; coverage (99.92% of lines, 98.71% of
+branches) and mutants (28 of 30, 15 of 20 in control) run on the patched
+RTL.
 
 6. Timing by mode and corner
 ============================
@@ -223,23 +283,27 @@ each.
 
 .. table::
 
-   ============== ========= =========== ========== ============
-   Mode, corner   pre-1.4   eco-run-1   eco-run-2  release-1.4
-   ============== ========= =========== ========== ============
-   func SS setup  +19.5     -108.8      +20.1      @S_SS@
-   func TT setup  +128.6    +129.3      +127.1     @S_TT@
-   func FF setup  +185.8    +184.7      +185.2     @S_FF@
-   shift SS setup +5,026.9  +4,993.5    +5,024.4   @SH_SS@
-   func SS hold   +33.7     +33.7       +33.6      @H_SS@
-   func TT hold   +16.6     +16.4       +16.7      @H_TT@
-   func FF hold   +4.1      +3.3        +3.3       @H_FF@
-   ============== ========= =========== ========== ============
+   ============== ========= =========== ========== ============= =============
+   Mode, corner   pre-1.4   eco-run-1   eco-run-2  release-1.4,  release-1.4,
+                  (1.3)     (ECO)       (ECO)      1.3 rebuilt   ECO design
+   ============== ========= =========== ========== ============= =============
+   func SS setup  +19.5     -108.8      +20.1      +20.3         +19.0
+   func TT setup  +128.6    +129.3      +127.1     +127.7        +128.1
+   func FF setup  +185.8    +184.7      +185.2     +184.7        +184.7
+   shift SS setup +5,026.9  +4,993.5    +5,024.4   +5,027.4      +5,022.2
+   func SS hold   +33.7     +33.7       +33.6      +33.4         +33.3
+   func TT hold   +16.6     +16.4       +16.7      +16.4         +16.5
+   func FF hold   +4.1      +3.3        +3.3       +3.8          +3.4
+   ============== ========= =========== ========== ============= =============
 
-The worst setup path of the ECO design is release 1.3's (``det_tready``
-to ``u_out_buffer.det_tdata[14]``). Its worst hold path at FF is
-``u_capture.cap_wr_word[7]`` to an SRAM address pin, 0.8 ps below release
-1.3's: the new loads on nets of release 1.3 (read data, ``rst_n`` behind
-its buffer, the scan links) change neighbours' parasitics slightly.
+In release-1.4 the ECO design's worst setup path is release 1.3's
+(``det_tready`` to ``u_out_buffer.det_tdata[14]``), 1.3 ps below its
+figure before the ECO, and its worst hold path at FF is
+``u_capture.cap_wr_word[7]`` to an SRAM address pin, 0.4 ps below. The
+new cells take no part in either path; the rerouted neighbours and the
+new loads on nets of release 1.3 (read data, ``rst_n`` behind its
+buffer, the scan links) change parasitics slightly. Both stay above the
+margins of release 1.1 (+16.1 ps and +2.5 ps).
 
 7. Band and records
 ===================
@@ -261,7 +325,9 @@ its buffer, the scan links) change neighbours' parasitics slightly.
    SCAN CENSUS PASSED  9072 registers, 9068 on chains, 4 off with reasons
    SCAN TRACE PASS: 9068 flops on 16 chains, no flow record beside 6_final.odb
    SCAN FLUSH PASSED  16 chains, 1262 clk cycles
-@R14E_SDF@
+   SCAN SDF PASSED  SS 16 chains in 1421 s, FF 16 chains in 1553 s
+   XPROP PASSED  13 outputs, 845 samples, 64 reads
+   records: all passed
 
 The 14 count registers are printed as the status class ``erase_count``
 and stay out of the band, as the specification sets them. Their worst
@@ -274,13 +340,43 @@ cone cells.
 8. Hand-off
 ===========
 
-@HANDOFF@
+``HANDOFF_RUN=release-1.4 make eco-handoff NUM_CORES=3`` wrote 28 views
+and the manifest from a clean tree at b82629b (SIGNOFF PASS, BAND PASS)
+in 33 minutes. Every Liberty view carries the 5% OCV: the input checks
+and clock insertions (462 in each view) were timed again with the
+derates, after the same figures without derates had given back the
+writer's within 0.001 ps. Compared with the flat block, in both modes at
+each corner:
+
+.. code-block:: text
+
+   mode   corner result difference  at port        check
+   func   SS     PASS        -0.47  det_tvalid     max
+   func   TT     PASS        +0.30  cap_tready     max
+   func   FF     PASS        -0.13  csr_rdata[1]   min
+   shift  SS     PASS        -0.47  det_tvalid     max
+   shift  TT     PASS        +0.30  cap_tready     max
+   shift  FF     PASS        -0.13  det_tdata[17]  max
+   Liberty views PASS against the flat block in func, shift at SS, TT, FF, within 5.0 ps
+
+No Liberty miss is listed. eco-run-2's hand-off, at f2df307 on its own
+database, gave the same verdict within 0.47 ps.
 
 9. What failed and what was not checked
 =======================================
 
 * eco-run-1 failed five sign-off checks (section 5).
-* The first route trial was killed for memory (section 3).
+* The first route trial was killed for memory (section 3); the second,
+  in release-1.4, finished.
+* Release-1.4 is one build from one clean clone, but not of one commit:
+  release 1.3 was built at f2df307 and the ECO at b82629b, after a pull
+  that changed no input of release 1.3's stages (section 1). The commits
+  after b82629b change documents and records only.
+* Release 1.3 rebuilt in release-1.4 differs slightly from pre-1.4 (91
+  timing-ECO moves against 88, setup +20.3 against +19.5 ps), as earlier
+  rebuilds did; each is signed off on its own figures.
+* The ECO's record (``runs/signoff.csv``) was written by eco-run-2 and
+  compared in release-1.4 (all 17 figures within 2%).
 * The patched testbench cannot see the clk edge at which RETRY is taken,
   so its bound on a read during pass 4 spans about six words: a count
   that reached the register file one or two cycles late would pass. A

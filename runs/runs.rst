@@ -48,8 +48,10 @@ estimates.
    eco-1       4       ECO (stopped)  n/a        n/a       n/a         not read   not run   n/a            drive changes; full reroute, stopped
    eco-2       4       ECO            +27.8      0         +5.3        0          0 (route) n/a            release-1.2 routed; band 142.3 ps
    release-1.3 4       sign-off       0.0        0         +4.1        0          0         15,691         release 1.3; band 117.3 ps; release_1_3.rst
-   release-1.4 4       sign-off       0.0        0         +4.1        0          0         15,691         release 1.3 rebuilt; release_1_4.rst
+   pre-1.4     4       sign-off       0.0        0         +4.1        0          0         15,691         release 1.3 rebuilt; release_1_4.rst
    eco-run-1   4       sign-off       -108.8     -719      +3.3        0          0         15,712         ECO, 5 checks fail; release_1_4.rst
+   eco-run-2   4       sign-off       0.0        0         +3.3        0          0         15,711         ECO on pre-1.4; PASS; release_1_4.rst
+   release-1.4 4       sign-off       0.0        0         +3.4        0          0         15,712         ECO --release PASS; release_1_4.rst
    =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).

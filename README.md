@@ -18,7 +18,8 @@ The picture is the routed design of run `release-1.3` drawn from its GDS (M2
 blue, M3 green, M4 yellow, M5 orange, M6 violet, M7 cyan, the M9 supply
 straps red), made by `scripts/gds_picture.py`. The routed metal density of
 each layer of run `close-1` is in `runs/density.png`
-(`scripts/density_map.py`).
+(`scripts/density_map.py`). The ECO design of run `release-1.4`, drawn the same way, is
+`runs/route_eco.png`.
 
 ## Status
 
@@ -27,41 +28,75 @@ release 1.1 (a registered core reset in each datapath unit, the word-0
 basis step as a prefix tree, launch copies for the squarers and the
 erasure unit, and two registers kept apart from their twins) moved or
 copied logic for the stage slack band and leave every port cycle-exact.
-Releases 1.2 and 1.3 changed no RTL. A later change to `rtl/` needs a
+Releases 1.2 and 1.3 changed no RTL. Release 1.4's RTL is release 1.3's
+with `eco/patches/rtl.patch` applied; `rtl/` stays release 1.3's. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test.
 
 A release is signed off only when the sign-off command gives SIGNOFF
 PASS and every record of the project's own passes too. Release 1.3 is signed off: in run `release-1.3` a clean `make signoff` gave SIGNOFF PASS with 29 checks, the record compared, and every record passed, the stage slack band among them (117.3 ps against 150). Releases 1.0 to 1.2 are not signed off, since their band records failed. `signoff/pending` lists nothing.
 
-Release 1.4, which adds `ERASE_COUNT` (0x0B4) and moves `ID` to
-0x5441_4302 as a functional ECO on release 1.3's database, is not signed
-off: its first ECO database failed five sign-off checks, and a second run
-with the fixes is in progress (`runs/release_1_4.rst`).
+Release 1.4 (tag `v1.4`), which adds `ERASE_COUNT` (0x0B4) and moves `ID`
+to 0x5441_4302 as a functional ECO on release 1.3's database, is signed
+off: in run `release-1.4`, one clean clone rebuilt release 1.3 (SIGNOFF
+PASS, `records: all passed`), ran the ECO, and its sign-off with
+`--release` gave SIGNOFF PASS with 30 checks, the frozen check and the
+ECO's goals among them; every record of the ECO design passed
+(`runs/release_1_4.rst`).
 
 Not signed off as exact figures: every path through the SRAMs rests on
 their typical-only timing view.
 
-## Release 1.4 (in progress)
+## Release 1.4
 
-Release 1.4 is release 1.3 with the erasure count, made as an ECO.
+Release 1.4 is the commit tagged `v1.4`: release 1.3 with the erasure
+count, made as a functional ECO on release 1.3's signed-off database.
 Release 1.3's RTL, constraints and flow are unchanged, and `make signoff`
 still rebuilds it. The RTL, model and testbench changes are patches in
 `eco/patches`. `make eco` applies them to a copy, synthesizes it with
 release 1.3's settings, and runs `eco/erase_count.tcl` on release 1.3's
 final database: new cells from the patch netlist, connected by query,
 placed with every cell of release 1.3 locked, linked into the scan
-chains of their own leaf, timed for hold, and routed incrementally in
-one session. `make eco-signoff` runs the sign-off command with
-`signoff/hawkbit_tac_eco.toml` and the records, and `make eco-handoff`
-writes the views. `make eco-route-trial` is the one-buffer route trial.
+chains of their own leaf, timed for hold at SS and FF in both modes, and
+routed incrementally in one session. `make eco-signoff` runs the
+sign-off command with `signoff/hawkbit_tac_eco.toml` and the records
+(`make eco-records`), and `make eco-handoff` writes the views.
+`make eco-route-trial` is the one-buffer route trial. Run `release-1.4`
+built it in one clean clone at NUM_CORES = 7 (`runs/release_1_4.rst`):
 
 | Command (run `release-1.4`) | Result |
 |---|---|
-| `make signoff` in a clean clone of 29c5a10 | SIGNOFF PASS, 29 checks, record compared; setup +19.5 ps, hold +4.1 ps, as run release-1.3 |
-| route trial, one buffer | router kept the routed nets (under 100 violations in its first iteration); killed for memory at 90% of it |
-| `make eco`, first run | 176 cells added, 0 moved, 48 nets unwired and rerouted with 163 neighbours, 0 DRC after 44 minutes of detailed routing |
-| `signoff run signoff/hawkbit_tac_eco.toml --record` | SIGNOFF FAIL: equivalence and rtl at `csr_rdata[0]`, setup -108.8 ps on the new count, `rst_n` without an input buffer, an unused frozen exception |
-| `make eco`, second run | in progress |
+| `git clone`, at f2df307; `make signoff NUM_CORES=7` | release 1.3 rebuilt from synthesis (stages 224 minutes, 104 in detailed routing): SIGNOFF PASS, 29 checks, release 1.3's record compared, setup +20.3 ps, hold +3.8 ps; `records: all passed`, band 115.7 ps |
+| `git pull` to b82629b (no input of release 1.3's stages changed); `make eco NUM_CORES=7` | 174 cells added, 0 moved, 0 removed, 0 hold buffers; 224 nets touched, 50 of them unwired; detailed route 40 minutes to 0 violations; 59 minutes in all |
+| `SIGNOFF_ARGS=--release make eco-signoff NUM_CORES=7` | SIGNOFF PASS, 30 checks, lock and record compared; frozen 0 changes; 368 nets rerouted; setup +19.0 ps, hold +3.4 ps; @REC@ |
+| `make eco-route-trial NUM_CORES=7` | one buffer: 48 nets rerouted and 1 added, 12 of them clock nets; 57 minutes, 44 in the detailed router |
+| `HANDOFF_RUN=release-1.4 make eco-handoff NUM_CORES=3` | 28 views and the manifest from a clean tree; Liberty views with the 5% OCV PASS against the flat block in func and shift at SS, TT and FF, within 0.47 ps |
+
+The table gives each target of the specification for both designs:
+release 1.3 from run `release-1.3`, release 1.4 (the ECO design) from run
+`release-1.4`, unless another source is named (see `runs/runs.rst`).
+
+| Target | Limit | Release 1.3 (`release-1.3`) | Release 1.4, ECO design (`release-1.4`) | Source |
+|---|---|---|---|---|
+| Four passes of a full window | at most 8,800 cycles | 8,484 | 8,484 | bench `test=workload` |
+| Correction latency | at most 18 cycles | 14 | 14 | bench `test=workload`, latency record |
+| Setup and hold, func and shift, SS/TT/FF | not negative, and not below release 1.1 (+16.1 ps, +2.5 ps) | setup +19.5 ps (func SS), hold +4.1 ps (FF) | setup +19.0 ps (func SS), hold +3.4 ps (FF); release 1.3 as rebuilt in the same run +20.3 ps, +3.8 ps | sign-off |
+| Static IR drop | at most 2% | 1.39% at 57.4 mW | 1.39% at 57.4 mW | sign-off |
+| DRC beyond a stock block's rules | none | 0 (32,269 markers in stock rules) | 0 (32,389 markers in stock rules) | sign-off |
+| LVS | clean | clean | clean | sign-off |
+| Die area | at most 29,040 um2, unchanged by the ECO | 29,039 um2 (207.63 x 139.86 um, fixed) | 29,039 um2, outline, pins and ports unchanged (frozen check) | sign-off |
+| ECO size | cells moved 0; cells added and nets rerouted at most what the patch and the trials give (174, 387) | n/a | 174 cells added, 0 moved, 0 removed, 0 resized; 368 nets rerouted | ECO sign-off goals |
+| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 101,912 after synthesis (LANES = 4) | 102,125 after synthesis of the patched RTL; the ECO adds 174 cells to release 1.3's layout | synthesis |
+| Starting utilization | 56% on a 3:2 core | 55.3% on the fixed core of 203.31 x 135.54 um; 57.3% routed | 55.3% (release 1.3's placement); 57.4% routed | records |
+| Stage slack band | 150 ps | 128.0 ps (`eq_s6`) to 245.3 ps (`sl_s8`), 117.3 ps, met | 129.5 ps (`eq_s6`) to 245.2 ps (`sl_s8`), 115.7 ps, met; status class `erase_count` apart, 133.9 ps | records |
+| Datapath register fanout | at most 24 loads | 19 | 19 | records |
+| SLVT share | at most 25% of cells | 0.4% (291 of 69,341) | 0.6% (422 of 69,515) | records |
+| Clock trees | csr_clk matched to clk | clk 342 ps mean at SS, 49 ps spread; csr_clk +29 ps | clk 343 ps mean at SS, 49 ps spread; csr_clk +29 ps | records |
+| Hold buffers | at the cause | 1,253 (91.3 um2), 1,198 in release 1.2 | 1,253 (91.3 um2), none added by the ECO | records |
+| Leakage at TT | recovered where slack allows | 1.0587 mW, 98% in the SRAM views; LVT 19.1% of cells | 1.0600 mW | sign-off and records |
+| Liberty views against the flat block | within 5 ps, inputs and outputs | func at SS and FF: inputs within 0.01 ps, outputs within 0.45 ps (views without derates) | func and shift at SS, TT and FF, with the 5% OCV in the views: within 0.47 ps | hand-off |
+| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | 15 on clk (573 or 574, 588 on chain 9 with the count), 1 of 453 on csr_clk; 9,068 of 9,072 flops; @SDF@ | records |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | 99.9% lines, 98.7% branches (patched RTL) | sign-off, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 in control | 28 of 30, 15 of 20 in control (patched RTL) | sign-off, CI |
 
 ## Release 1.3
 
@@ -86,29 +121,8 @@ commands (`runs/release_1_3.rst`):
 | `signoff run signoff/hawkbit_tac.toml --release` | SIGNOFF PASS, 29 checks, lock and record compared |
 | `HANDOFF_RUN=release-1.3 make handoff` | 28 views and the manifest from a clean tree at 551fe34 (SIGNOFF PASS, BAND PASS); Liberty views PASS against the flat block at SS and FF within 5 ps |
 
-The table gives each target of the specification against the figure of
-run `release-1.3`, unless another source is named (see `runs/runs.rst`).
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Four passes of a full window | at most 8,800 cycles | 8,484 | bench `test=workload` |
-| Correction latency | at most 18 cycles | 14 | bench `test=workload` |
-| Setup and hold, func and shift, SS/TT/FF | not negative, and not below release 1.1 (+16.1 ps, +2.5 ps) | setup +19.5 ps (func SS), hold +4.1 ps (FF) | `release-1.3` sign-off |
-| Static IR drop | at most 2% | 1.39% at 57.4 mW | `release-1.3` sign-off |
-| DRC beyond a stock block's rules | none | 0 (32,269 markers in stock rules) | `release-1.3` sign-off |
-| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | `release-1.3` sign-off |
-| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 101,912 after synthesis (LANES = 4) | `release-1.3` |
-| Starting utilization | 56% on a 3:2 core | 55.3% on the fixed core of 203.31 x 135.54 um; 57.3% routed | `release-1.3` records |
-| Stage slack band | 150 ps | 128.0 ps (`eq_s6`) to 245.3 ps (`sl_s8`), 117.3 ps, met | `release-1.3` records |
-| Datapath register fanout | at most 24 loads | 19 | `release-1.3` records |
-| SLVT share | at most 25% of cells | 0.4% (291 of 69,341) | `release-1.3` records |
-| Clock trees | csr_clk matched to clk | clk 342 ps mean at SS, 49 ps spread; csr_clk +29 ps | `release-1.3` records |
-| Hold buffers | at the cause | 1,253 (91.3 um2), 1,198 in release 1.2 | `release-1.3` records |
-| Leakage at TT | recovered where slack allows | 1.0587 mW, 98% in the SRAM views; LVT 19.1% of cells | `release-1.3` sign-off and records |
-| Liberty views against the flat block | within 5 ps, inputs and outputs, func at SS and FF | inputs within 0.01 ps, outputs within 0.45 ps (earliest and latest views) | `release-1.3` hand-off |
-| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | `release-1.3` records |
-| Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | sign-off, CI |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 in control | sign-off, CI |
+Release 1.3's figure for each target of the specification is in the
+table of release 1.4 above.
 
 ## Release 1.2
 
@@ -146,7 +160,11 @@ The project's test command is
 which installs what it needs and runs `make ci`: the sign-off command's
 lock, design, bench, coverage and mutant checks, the model's own checks,
 and the flow through global placement with the floorplan, constraint and
-early sign-off checks, and the lane reset unit test. A run from a clean clone with an empty HOME took about 25 minutes on a loaded machine.
+early sign-off checks, the lane reset unit test, and the patched
+testbench of release 1.4 on the patched RTL (`make ci-eco`). The flow
+part runs beside the other checks. A run from a clean clone of b82629b
+with an empty HOME took 32 minutes at the lowest priority, beside a
+detailed route of seven threads; in sequence, the last CI run took 42.
 
 `make signoff` builds every stage from the committed files into
 `build/hawkbit_tac/` (synthesis, floorplan, placement, clock tree, global
@@ -167,9 +185,9 @@ on which the fill is placed; ECO and fill have keys of their own. The stages of 
 seven threads (56 of them in detailed routing, about 28 in the swap and
 recovery stages and 9 in the ECO and its checks), the sign-off command
 about 12 minutes, the records about 35, most of it the SDF shift, and
-the hand-off about 35 at three threads. In run release-1.4, on a
-machine shared with other runs, the same stages took about 215
-minutes (detailed routing 104) and the sign-off command 28.
+the hand-off about 35 at three threads. In runs pre-1.4 and release-1.4,
+on a machine shared with other runs, the same stages took about 215
+and 224 minutes (detailed routing 104) and the sign-off command 28.
 `BAND_STAGE=5_1_grt make band` records the band on any stage's database.
 Releases are built at NUM_CORES = 7, the Makefile's default. Placement
 and routing depend on the thread count, so a build at another count
