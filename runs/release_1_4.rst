@@ -335,7 +335,30 @@ setup at SS is 129.3 ps. The hold buffers are release 1.3's 1,253; the
 ECO added none. SLVT went from 291 to 420 cells (0.4% to 0.6%), the 129
 cone cells.
 
-@R15_RECORDS@
+In release-1.4, ``make eco-signoff`` ran the records after the sign-off
+with ``--release``, on the ECO database of that run, and every record
+passed:
+
+.. code-block:: text
+
+   BAND PASS: arithmetic stages span 129.5 ps (eq_s6) to 245.2 ps (sl_s8), 115.7 ps against a 150 ps band
+   erase_count                      133.9        14  u_erasure.st_erase_count[13]$_SDFFE_PP0P_/D
+   LATENCY PASS: correction latency 14 cycles in run hawkbit_tac_eco, as signed off for hawkbit_tac
+   FANOUT PASS: no datapath register drives more than 24 loads   (largest 19)
+   CLOCK PASS: both trees built and apart, every sink timed      (clk 342.8 ps mean at SS, csr_clk +28.8 ps)
+   VT PASS: SLVT holds 0.6% of the cells, limit 25.0%            (422 of 69,515)
+   UTILIZATION PASS: final utilization 57.4%, every pin on its edge
+   CHECK PASS: floorplan, pins, scan chains and layers
+   HOLD PASS: 1253 hold buffers classified
+   SCAN CENSUS PASSED  9072 registers, 9068 on chains, 4 off with reasons
+   SCAN TRACE PASS: 9068 flops on 16 chains, no flow record beside 6_final.odb
+   SCAN FLUSH PASSED  16 chains, 1262 clk cycles
+   SCAN SDF PASSED  SS 16 chains in 1634 s, FF 16 chains in 1788 s
+   XPROP PASSED  13 outputs, 845 samples, 64 reads
+   records: all passed
+
+The band's ends are those of release 1.3 as rebuilt in the same run
+(129.5 to 245.2 ps, 115.7 ps).
 
 8. Hand-off
 ===========

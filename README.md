@@ -67,7 +67,7 @@ built it in one clean clone at NUM_CORES = 7 (`runs/release_1_4.rst`):
 |---|---|
 | `git clone`, at f2df307; `make signoff NUM_CORES=7` | release 1.3 rebuilt from synthesis (stages 224 minutes, 104 in detailed routing): SIGNOFF PASS, 29 checks, release 1.3's record compared, setup +20.3 ps, hold +3.8 ps; `records: all passed`, band 115.7 ps |
 | `git pull` to b82629b (no input of release 1.3's stages changed); `make eco NUM_CORES=7` | 174 cells added, 0 moved, 0 removed, 0 hold buffers; 224 nets touched, 50 of them unwired; detailed route 40 minutes to 0 violations; 59 minutes in all |
-| `SIGNOFF_ARGS=--release make eco-signoff NUM_CORES=7` | SIGNOFF PASS, 30 checks, lock and record compared; frozen 0 changes; 368 nets rerouted; setup +19.0 ps, hold +3.4 ps; @REC@ |
+| `SIGNOFF_ARGS=--release make eco-signoff NUM_CORES=7` | SIGNOFF PASS, 30 checks, lock and record compared; frozen 0 changes; 368 nets rerouted; setup +19.0 ps, hold +3.4 ps; `records: all passed`, band 115.7 ps with the count's status class apart, latency 14, SDF shift at SS and FF, four-state reset |
 | `make eco-route-trial NUM_CORES=7` | one buffer: 48 nets rerouted and 1 added, 12 of them clock nets; 57 minutes, 44 in the detailed router |
 | `HANDOFF_RUN=release-1.4 make eco-handoff NUM_CORES=3` | 28 views and the manifest from a clean tree; Liberty views with the 5% OCV PASS against the flat block in func and shift at SS, TT and FF, within 0.47 ps |
 
@@ -94,7 +94,7 @@ release 1.3 from run `release-1.3`, release 1.4 (the ECO design) from run
 | Hold buffers | at the cause | 1,253 (91.3 um2), 1,198 in release 1.2 | 1,253 (91.3 um2), none added by the ECO | records |
 | Leakage at TT | recovered where slack allows | 1.0587 mW, 98% in the SRAM views; LVT 19.1% of cells | 1.0600 mW | sign-off and records |
 | Liberty views against the flat block | within 5 ps, inputs and outputs | func at SS and FF: inputs within 0.01 ps, outputs within 0.45 ps (views without derates) | func and shift at SS, TT and FF, with the 5% OCV in the views: within 0.47 ps | hand-off |
-| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | 15 on clk (573 or 574, 588 on chain 9 with the count), 1 of 453 on csr_clk; 9,068 of 9,072 flops; @SDF@ | records |
+| Scan, four-state reset | 16 chains, no control output unknown | 15 of 573 or 574 on clk, 1 of 452 on csr_clk; 9,053 of 9,057 flops; shifted with SDF at SS and FF; no control output unknown | 15 on clk (573 or 574, 588 on chain 9 with the count), 1 of 453 on csr_clk; 9,068 of 9,072 flops; shifted with SDF at SS and FF; no control output unknown | records |
 | Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | 99.9% lines, 98.7% branches (patched RTL) | sign-off, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 in control | 28 of 30, 15 of 20 in control (patched RTL) | sign-off, CI |
 
