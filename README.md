@@ -48,7 +48,8 @@ their typical-only timing view.
 
 ## Release 1.4
 
-Release 1.4 is the commit tagged `v1.4`: release 1.3 with the erasure
+Release 1.4 is the commit tagged `v1.4`, built at b82629b (the commits
+after it change documents and records only): release 1.3 with the erasure
 count, made as a functional ECO on release 1.3's signed-off database.
 Release 1.3's RTL, constraints and flow are unchanged, and `make signoff`
 still rebuilds it. The RTL, model and testbench changes are patches in
