@@ -6,7 +6,7 @@ DESIGN    := hawkbit_tac
 BUILD     ?= build/$(DESIGN)
 # Releases run at this thread count, which enters the placement and
 # routing results, so a build repeats them only at the same count.
-NUM_CORES ?= 7
+NUM_CORES ?= 12
 PYTHON    ?= python3
 
 ifeq ($(FLOW_HOME),)
@@ -41,7 +41,8 @@ SYNTH_INPUTS        := $(SYNTH_FILES) constraints/$(DESIGN).sdc flow/config.mk \
                        flow/scripts/synth_keep.tcl
 FLOORPLAN_INPUTS    := flow/scripts/floorplan_area.tcl flow/scripts/scan_replace.tcl \
                        flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
-GLOBAL_PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pin_place.tcl \
+GLOBAL_PLACE_INPUTS := flow/scripts/clone_stitch.tcl flow/scripts/fanout_clone.tcl scripts/band_stages.tcl \
+                       flow/scripts/scan_stitch.tcl flow/scripts/pin_place.tcl \
                        flow/scripts/global_place_done.tcl scripts/check_global_place.tcl
 PLACE_INPUTS        := flow/scripts/place_repair.tcl $(VT_INPUTS)
 CTS_INPUTS          := flow/stages.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl $(VT_INPUTS)
@@ -185,15 +186,20 @@ band: $(RESULTS)/$(BAND_STAGE).odb
 # Sign-off
 # ----------------------------------------------------------------------
 
+# The erasure count's flops are status registers, which the band record
+# counts apart.
+BAND_STATUS_REGISTERS := 14
+
 # Every result is rebuilt from the committed files, then judged by the
 # sign-off command and the project's own records. The records run even
 # when sign-off fails, and either failure fails the target.
 records: $(RESULTS)/6_final.gds
-	$(CHECK_ENV) FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
-	    scripts/records.sh $(BUILD)/records
+	$(CHECK_ENV) FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" LATENCY_BASE=$(DESIGN) \
+	    BAND_STATUS_REGISTERS=$(BAND_STATUS_REGISTERS) scripts/records.sh $(BUILD)/records
 
-signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml; status=$$?; \
+# SIGNOFF_ARGS=--release in the environment runs the release bars.
+signoff: $(RESULTS)/6_final.gds bench-source
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory records || status=1; \
 	exit $$status
 
@@ -201,24 +207,37 @@ clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------
+
+# The top-level testbench is locked, so the release's tests are a patch
+# on a copy, made again before every run that reads it.
+.PHONY: bench-source
+bench-source:
+	rm -rf build/bench
+	mkdir -p build/bench/tb
+	cp tb/hawkbit_tac_tb.v build/bench/tb/
+	patch -s -p1 -d build/bench < tb/hawkbit_tac_tb.patch
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
 .PHONY: ci ci-function ci-model ci-unit
 # The flow part (synthesis, floorplan and global placement with their
-# checks, about 20 minutes) runs beside the function, model, unit and ECO
+# checks, about 20 minutes) runs beside the function, model and unit
 # checks (about 12 minutes together), with its log printed after them, so
 # that CI takes about as long as the flow part. Either failing fails it.
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-flow > $(BUILD)/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) --no-print-directory -k ci-function ci-model ci-unit ci-eco; status=$$?; \
+	$(MAKE) --no-print-directory -k ci-function ci-model ci-unit; status=$$?; \
 	wait $$flow; flow_status=$$?; \
 	echo "== ci-flow, run beside the checks above"; cat $(BUILD)/ci-flow.log; \
 	if [ $$flow_status -ne 0 ]; then echo "ci: ci-flow failed"; status=1; fi; \
 	exit $$status
 
-ci-function:
+ci-function: bench-source
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/ci-function
 
 ci-model:
@@ -235,125 +254,10 @@ ci-unit:
 # the last sign-off run, which writes to its default folder. Name the run
 # with HANDOFF_RUN in the environment: a variable on make's command line
 # enters every stage key and would rebuild the layout.
-.PHONY: handoff eco-handoff
+.PHONY: handoff
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 HANDOFF     := $(BUILD)/handoff
 
 handoff: $(RESULTS)/6_final.gds
 	RESULTS_DIR=$(abspath $(RESULTS)) SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)) PYTHON=$(PYTHON) THREADS=$(NUM_CORES) \
-	    scripts/handoff.sh $(HANDOFF)
-
-# The ECO's own views, from its final database and the last run of its
-# sign-off configuration. The script stops on a missing input, so the
-# target asks for no layout stage. The band record counts the erasure
-# count's 14 status registers, as in the ECO's records.
-ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
-
-eco-handoff:
-	RESULTS_DIR=$(abspath $(ECO_RESULTS)) SIGNOFF_DIR=$(abspath $(ECO_SIGNOFF_OUT)) PYTHON=$(PYTHON) THREADS=$(NUM_CORES) \
-	    HANDOFF_PENDING=eco_liberty BAND_STATUS_REGISTERS=14 scripts/handoff.sh $(ECO_BUILD)/handoff
-
-# ----------------------------------------------------------------------
-# Functional ECO: erasure count
-# ----------------------------------------------------------------------
-
-# Release 1.3's RTL, constraints and flow stay as they are. The ECO's
-# RTL, model and testbench are patched copies, and its layout is a
-# script on release 1.3's final database.
-ECO_BUILD   := build/$(DESIGN)_eco
-ECO_SOURCE  := $(ECO_BUILD)/source
-ECO_RESULTS := $(ECO_BUILD)/results/asap7/$(DESIGN)/base
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-
-.PHONY: eco-source eco-synth
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-
-# Synthesis of the patched copy with release 1.3's settings, the
-# reference netlist for equivalence and the source of the new cells.
-eco-synth: eco-source
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) \
-	    VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SOURCE)/,$(RTL_FILES))"
-
-# The ECO script works on release 1.3's final database in the flow's
-# environment (with the fill cells of flow/fill.mk) and writes the ECO's
-# routed database, which the flow's last stages finish. Its key holds
-# the scripts, the settings and both netlists.
-include eco/eco.mk
-ECO_KEY    := $(ECO_BUILD)/keys/eco_layout.key
-ORFS_ECO   := $(subst WORK_HOME=$(abspath $(BUILD)),WORK_HOME=$(abspath $(ECO_BUILD)),$(ORFS))
-ORFS_ECO_FILL := $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/fill.mk,$(ORFS_ECO))
-ECO_LAYOUT = TAC_COUNT_INPUT=$(abspath $(RESULTS))/6_final.odb TAC_COUNT_PATCH=$(abspath $(ECO_RESULTS))/eco_patch.tcl \
-             TAC_COUNT_OUTPUT=$(abspath $(ECO_RESULTS))/5_route.odb TAC_COUNT_REPORT=$(abspath $(ECO_BUILD))/reports/erase_count.txt \
-             TAC_COUNT_SDC=$(CURDIR)/constraints/$(DESIGN).sdc
-
-# The synthesis above runs this Makefile with BUILD set to the ECO's
-# folder, where the rules below would stand in for the flow's own.
-ifneq ($(BUILD),$(ECO_BUILD))
-.PHONY: eco
-eco: eco-synth $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-$(ECO_KEY): FORCE
-	@scripts/content_key.sh $@ "" eco/eco.mk eco/erase_count.tcl eco/patch_cells.py \
-	    $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_KEY)
-	mkdir -p $(ECO_BUILD)/reports
-	$(PYTHON) eco/patch_cells.py $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/eco_patch.tcl
-	$(ORFS_ECO_FILL) run RUN_SCRIPT=$(CURDIR)/eco/erase_count.tcl RUN_LOG_NAME_STEM=5_4_erase_count $(ECO_LAYOUT)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ORFS_ECO) do-finish do-gds
-
-# Route trial: one buffer added on release 1.3's final database and
-# routed in one session, the nets that changed counted from the DEFs.
-ECO_TRIAL := $(abspath $(ECO_BUILD))/trial
-.PHONY: eco-route-trial
-eco-route-trial: $(RESULTS)/6_final.gds
-	mkdir -p $(ECO_TRIAL)
-	$(ORFS_ECO_FILL) run RUN_SCRIPT=$(CURDIR)/eco/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
-	    TAC_TRIAL_INPUT=$(abspath $(RESULTS))/6_final.odb TAC_TRIAL_OUTPUT=$(ECO_TRIAL)/trial.odb \
-	    TAC_TRIAL_DEF_BEFORE=$(ECO_TRIAL)/before.def TAC_TRIAL_DEF_AFTER=$(ECO_TRIAL)/after.def \
-	    'TAC_TRIAL_DRIVER=u_csr.csr_s2_rd_select*44*'
-	$(PYTHON) eco/route_diff.py $(ECO_TRIAL)/before.def $(ECO_TRIAL)/after.def $(ECO_TRIAL)/nets.tsv
-
-# Sign-off of the ECO design and its records, as for release 1.3.
-# SIGNOFF_ARGS=--release in the environment runs the release bars.
-.PHONY: eco-signoff
-eco-signoff: eco
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory eco-records || status=1; \
-	exit $$status
-endif
-
-# ----------------------------------------------------------------------
-# ECO records
-# ----------------------------------------------------------------------
-
-# The project's records on the ECO's final database. Its floorplan and
-# placement are release 1.3's, its four-state testbench is the patched
-# copy, and the 14 flops of the erasure count are status registers of
-# the band. The script stops on a missing input, so the target asks for
-# no layout stage.
-.PHONY: eco-records
-eco-records:
-	$(CHECK_ENV) FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
-	    RESULTS_DIR=$(abspath $(ECO_RESULTS)) SIGNOFF_DIR=$(abspath build/signoff/$(DESIGN)_eco) \
-	    PLACEMENT_DIR=$(abspath $(RESULTS)) XPROP_BENCH=$(abspath $(ECO_SOURCE))/tb/xprop_tb.v \
-	    BAND_STATUS_REGISTERS=14 LATENCY_BASE=$(DESIGN) DESIGN_JSON=eco/design.json \
-	    scripts/records.sh $(ECO_BUILD)/records
-
-# ----------------------------------------------------------------------
-# ECO testbench
-# ----------------------------------------------------------------------
-
-# The patched copy is made again first, so that the bench runs on the
-# patches as they stand.
-.PHONY: ci-eco
-ci-eco: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/ci-eco
+	    BAND_STATUS_REGISTERS=$(BAND_STATUS_REGISTERS) scripts/handoff.sh $(HANDOFF)

@@ -28,7 +28,7 @@
   "more_resets": [{"port": "csr_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "hawkbit_tac_tb",
-    "files": ["tb/hawkbit_tac_tb.v"],
+    "files": ["build/bench/tb/hawkbit_tac_tb.v"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
@@ -42,7 +42,9 @@
                  "+test=reset +seed=2",
                  "+test=handshake +seed=1",
                  "+test=handshake +seed=2",
-                 "+test=powerup"]
+                 "+test=powerup",
+                 "+test=erase +seed=1",
+                 "+test=resetorder"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tac_model.py",

@@ -8,6 +8,7 @@ import numpy as np
 # Register map
 # ======================================================================
 
+REG_ID            = 0x000
 REG_CMD           = 0x004
 REG_WINDOW        = 0x014
 REG_POST_TRIGGER  = 0x018
@@ -30,9 +31,12 @@ REG_FIT_STATUS    = 0x09C
 REG_FIT_SYY_LO    = 0x0A0
 REG_FIT_SYY_HI    = 0x0A4
 REG_LANES         = 0x0B0
+REG_ERASE_COUNT   = 0x0B4
 REG_PASS1_EST     = 0x0C0
 REG_PASS2_EST     = 0x0C4
 REG_PASS3_EST     = 0x0C8
+
+BLOCK_ID = 0x5441_4302
 
 RESET_VALUES = {
     REG_WINDOW:        128,
@@ -357,15 +361,21 @@ def retry(window, onset, config, lanes):
     c, y, a, s = sample_path(x, onset, estimate, config)
     q, energy, mark = erasure(y, a, config)
     out_bytes = (mark << 6) | (s & 0x3F)
+
+    # erasure count after each output word, in write order
+    erase_prefix = np.cumsum(mark.reshape(-1, WORD_SAMPLES).sum(axis=1))
+
     return {
-        "passes":    passes,
-        "estimate":  estimate,
-        "syy":       passes[-1]["S_yy"],
-        "corrected": c,
-        "soft":      s,
-        "energy":    energy,
-        "marks":     mark,
-        "out_bytes": out_bytes.astype(np.int64),
+        "passes":       passes,
+        "estimate":     estimate,
+        "syy":          passes[-1]["S_yy"],
+        "corrected":    c,
+        "soft":         s,
+        "energy":       energy,
+        "marks":        mark,
+        "out_bytes":    out_bytes.astype(np.int64),
+        "erase_prefix": erase_prefix.astype(np.int64),
+        "erase_count":  int(erase_prefix[-1]),
     }
 
 # ======================================================================
@@ -418,10 +428,18 @@ def run(config_registers, beats, lanes):
         REG_PASS2_EST:     pack_estimate(result["passes"][1]["estimate"]),
         REG_PASS3_EST:     pack_estimate(result["passes"][2]["estimate"]),
     }
+
+    # Keep ID and ERASE_COUNT out of status, because status is written to
+    # the .st.hex vectors of release 1.3, which must not change.
+    reads = {
+        REG_ID:          BLOCK_ID,
+        REG_ERASE_COUNT: result["erase_count"],
+    }
     return {
         "config":   config,
         "capture":  captured,
         "retry":    result,
         "status":   status,
+        "reads":    reads,
         "det":      drain_beats(result["out_bytes"]),
     }

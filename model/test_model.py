@@ -383,6 +383,46 @@ def test_rounding_edges():
               "%s rounded to %d" % (float(exact), amplitude))
 
 # ======================================================================
+# Erasure count
+# ======================================================================
+
+
+def marks_by_word(beats):
+    """Marks (bit 6 of each byte) per window word, from the detector beats."""
+    bits = [(beat >> (8 * i + 6)) & 1 for beat in beats for i in range(4)]
+    return [sum(bits[8 * word:8 * word + 8]) for word in range(len(bits) // 8)]
+
+
+def erase_count_matches(result, beats):
+    words = marks_by_word(beats)
+    prefix = [int(value) for value in result["erase_prefix"]]
+    return (result["erase_count"] == sum(words)
+            and prefix == list(np.cumsum(words))
+            and result["erase_count"] < 2 ** 14)
+
+
+def test_erase_count():
+    for name in ("short", "win_1k", "nofit", "eqsat", "gain", "work_a", "fullscale"):
+        _, _, _, result = gc.build_case(case_named(name), LANES)
+        count = result["reads"][tm.REG_ERASE_COUNT]
+        check("erase count, case %s" % name,
+              count == result["retry"]["erase_count"]
+              and erase_count_matches(result["retry"], result["det"]),
+              "%d of %d samples marked" % (count, result["capture"]["length"]))
+        if name == "fullscale":
+            check("erase count 0 without marks", count == 0 and not any(marks_by_word(result["det"])))
+
+    _, _, _, result = gc.build_case(case_named("work_a"), LANES)
+    config = dict(result["config"], erase_thr=0)
+    full = tm.retry(result["capture"]["window"], result["capture"]["onset"], config, LANES)
+    check("erase count, 8,192 samples all marked",
+          full["erase_count"] == 8192 and erase_count_matches(full, tm.drain_beats(full["out_bytes"])),
+          "count %d" % full["erase_count"])
+
+    check("ID of release 1.4", result["reads"][tm.REG_ID] == 0x5441_4302,
+          "0x%08X" % result["reads"][tm.REG_ID])
+
+# ======================================================================
 # Committed vectors
 # ======================================================================
 
@@ -426,7 +466,8 @@ def test_vectors():
 
 def main():
     for test in (test_rounding, test_sum_widths, test_scalar_reference, test_capture_rules,
-                 test_onset_anchor, test_convergence, test_rounding_edges, test_vectors):
+                 test_onset_anchor, test_convergence, test_rounding_edges, test_erase_count,
+                 test_vectors):
         try:
             test()
         except Exception as error:

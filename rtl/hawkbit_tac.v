@@ -84,6 +84,7 @@ wire [95:0]         st_pass_est;
 wire [39:0]         st_syy;
 wire [31:0]         st_perf_retry;
 wire [7:0]          st_perf_latency;
+wire [13:0]         st_erase_count;
 wire                ev_clear;
 wire                ev_captured;
 wire                ev_done;
@@ -286,6 +287,7 @@ tac_csr #(
     .st_syy           (st_syy),
     .st_perf_retry    (st_perf_retry),
     .st_perf_latency  (st_perf_latency),
+    .st_erase_count   (st_erase_count),
     .est_offset       (est_offset),
     .est_amplitude    (est_amplitude),
     .est_decay        (est_decay),
@@ -513,7 +515,8 @@ tac_erasure u_erasure (
     .sl_s8_soft      (sl_s8_soft),
     .out_we          (out_we),
     .out_waddr       (out_waddr),
-    .out_wdata       (out_wdata)
+    .out_wdata       (out_wdata),
+    .st_erase_count  (st_erase_count)
 );
 
 // ----------------------------------------------------------------------

@@ -54,6 +54,7 @@ module tac_csr #(
     input      [39:0]  st_syy,
     input      [31:0]  st_perf_retry,
     input      [7:0]   st_perf_latency,
+    input      [13:0]  st_erase_count,
     input      [15:0]  est_offset,
     input      [15:0]  est_amplitude,
     input      [17:0]  est_decay,
@@ -94,11 +95,12 @@ module tac_csr #(
     localparam IDX_PERF_RETRY    = 42;
     localparam IDX_PERF_LATENCY  = 43;
     localparam IDX_LANES         = 44;
+    localparam IDX_ERASE_COUNT   = 45;
     localparam IDX_PASS1_EST     = 48;
     localparam IDX_PASS2_EST     = 49;
     localparam IDX_PASS3_EST     = 50;
 
-    localparam [31:0] BLOCK_ID         = 32'h5441_4301;
+    localparam [31:0] BLOCK_ID         = 32'h5441_4302;
 
     // ==================================================================
     // Input registers
@@ -404,7 +406,7 @@ module tac_csr #(
     assign read_word[IDX_PERF_RETRY]    = st_perf_retry;
     assign read_word[IDX_PERF_LATENCY]  = {24'd0, st_perf_latency};
     assign read_word[IDX_LANES]         = LANES;
-    assign read_word[45]                = 32'd0;
+    assign read_word[IDX_ERASE_COUNT]   = {18'd0, st_erase_count};
     assign read_word[46]                = 32'd0;
     assign read_word[47]                = 32'd0;
     assign read_word[IDX_PASS1_EST]     = st_pass_est[31:0];

@@ -16,7 +16,8 @@ module tac_erasure (
   input  [23:0] sl_s8_soft,
   output        out_we,
   output [9:0]  out_waddr,
-  output [63:0] out_wdata
+  output [63:0] out_wdata,
+  output [13:0] st_erase_count
 );
 
   genvar i, j, b, l, o;
@@ -484,5 +485,30 @@ module tac_erasure (
   assign out_we    = er_s13_write;
   assign out_waddr = er_s13_addr;
   assign out_wdata = er_s13_word;
+
+  // ====================================================================
+  // Erasure count
+  // ====================================================================
+
+  // Status only: the count follows the output buffer writes one cycle
+  // later and feeds no mark or soft sample, so it is not a band stage.
+  reg  [3:0]  er_word_marks;
+  reg  [13:0] er_count;
+  integer     sample;
+
+  always @(*) begin
+    er_word_marks = 4'd0;
+    for (sample = 0; sample < 8; sample = sample + 1)
+      er_word_marks = er_word_marks + {3'd0, er_s13_word[8 * sample + 6]};
+  end
+
+  always @(posedge clk) begin
+    if (unit_rst | cfg_load)
+      er_count <= 14'd0;
+    else if (er_s13_write)
+      er_count <= er_count + {10'd0, er_word_marks};
+  end
+
+  assign st_erase_count = er_count;
 
 endmodule

@@ -15,9 +15,10 @@ localparam      SETTLE_CYCLES = 16;
 localparam      WAIT_LIMIT    = 32;
 localparam      WORDS         = 64;
 
-localparam [31:0] ID_VALUE       = 32'h5441_4301;
-localparam [11:0] REG_ID         = 12'h000;
-localparam [11:0] REG_IRQ_ENABLE = 12'h010;
+localparam [31:0] ID_VALUE        = 32'h5441_4302;
+localparam [11:0] REG_ID          = 12'h000;
+localparam [11:0] REG_IRQ_ENABLE  = 12'h010;
+localparam [11:0] REG_ERASE_COUNT = 12'h0B4;
 
 // ======================================================================
 // Device
@@ -301,6 +302,10 @@ initial begin
         $display("read     0x%03h  %h", address, value);
         if (address == REG_ID && value !== ID_VALUE) begin
             $display("ERROR  ID reads %h, expected %h", value, ID_VALUE);
+            failures = failures + 1;
+        end
+        if (address == REG_ERASE_COUNT && value !== 32'd0) begin
+            $display("ERROR  ERASE_COUNT reads %h after reset, expected 0", value);
             failures = failures + 1;
         end
     end
