@@ -86,6 +86,7 @@ wire [31:0]         st_perf_retry;
 wire [7:0]          st_perf_latency;
 wire [13:0]         st_erase_count;
 wire                ev_clear;
+wire                ev_cleared;
 wire                ev_captured;
 wire                ev_done;
 wire                ev_drained;
@@ -294,7 +295,8 @@ tac_csr #(
     .ev_captured      (ev_captured),
     .ev_done          (ev_done),
     .ev_drained       (ev_drained),
-    .ev_refused       (ev_refused)
+    .ev_refused       (ev_refused),
+    .ev_cleared       (ev_cleared)
 );
 
 // ----------------------------------------------------------------------
@@ -420,6 +422,7 @@ tac_sequencer u_sequencer (
     .st_perf_latency (st_perf_latency),
     .st_lost_beats   (st_lost_beats),
     .ev_clear        (ev_clear),
+    .ev_cleared      (ev_cleared),
     .ev_captured     (ev_captured),
     .ev_done         (ev_done),
     .ev_refused      (ev_refused)

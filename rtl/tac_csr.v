@@ -61,7 +61,8 @@ module tac_csr #(
     input              ev_captured,
     input              ev_done,
     input              ev_drained,
-    input              ev_refused
+    input              ev_refused,
+    input              ev_cleared
 );
 
     // ==================================================================
@@ -349,12 +350,13 @@ module tac_csr #(
     // Events and interrupt
     // ==================================================================
     // The event toggles are tracked through reset as well, so that no
-    // event is invented when csr_rst is released.
+    // event is invented when csr_rst is released. A change that the core's
+    // clear made is tracked without a report.
     wire [3:0] ev_now = {ev_refused, ev_drained, ev_done, ev_captured};
     reg  [3:0] ev_seen;
     reg  [3:0] irq_status;
 
-    wire [3:0] ev_new    = ev_now ^ ev_seen;
+    wire [3:0] ev_new    = (ev_now ^ ev_seen) & {4{~ev_cleared}};
     wire [3:0] irq_clear = {4{wr_irq_status & csr_s2_wr_strb[0]}} & csr_s2_wr_data[3:0];
 
     always @(posedge csr_clk) begin

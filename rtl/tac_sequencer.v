@@ -63,6 +63,7 @@ module tac_sequencer (
     output wire [7:0]  st_perf_latency,
     output wire [31:0] st_lost_beats,
     output wire        ev_clear,
+    output wire        ev_cleared,
     output wire        ev_captured,
     output wire        ev_done,
     output wire        ev_refused
@@ -156,6 +157,7 @@ reg         seq_lost_full;
 reg         seq_ev_captured;
 reg         seq_ev_done;
 reg         seq_ev_refused;
+reg  [1:0]  seq_ev_clear_hist;
 
 // ----------------------------------------------------------------------
 // Command intake
@@ -543,6 +545,14 @@ always @(posedge clk) begin
     end
 end
 
+// A clear can act at the very edge where the register file leaves reset,
+// after its copies took the old toggles. It shows there at the next
+// csr_clk edge, one or two clk cycles later, so the register file is told
+// of every clear in the last two cycles and takes the change as no event.
+// No event toggles in those cycles, because a clear needs the core reset.
+always @(posedge clk)
+    seq_ev_clear_hist <= {seq_ev_clear_hist[0], events_clear};
+
 // ----------------------------------------------------------------------
 // Outputs
 // ----------------------------------------------------------------------
@@ -580,6 +590,7 @@ assign st_perf_retry   = seq_perf_retry;
 assign st_perf_latency = seq_perf_latency;
 assign st_lost_beats   = seq_lost_beats;
 assign ev_clear        = events_clear;
+assign ev_cleared      = |seq_ev_clear_hist;
 assign ev_captured     = seq_ev_captured;
 assign ev_done         = seq_ev_done;
 assign ev_refused      = seq_ev_refused;

@@ -154,6 +154,7 @@ which the register file turns into ``IRQ_STATUS`` bits.
    ``ev_done``            1      sequencer    toggle: pass 4 wrote its last word
    ``ev_drained``         1      out buffer   toggle: last beat of a drain taken
    ``ev_refused``         1      sequencer    toggle: a command was refused
+   ``ev_cleared``         1      sequencer    the toggles were cleared in the last two cycles
    ====================== ====== ============ =============================================
 
 The estimate registers ``est_offset``, ``est_amplitude`` and ``est_decay``

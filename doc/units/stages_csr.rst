@@ -82,7 +82,12 @@ Each event toggle from the core is compared with a copy taken at every
 ``csr_clk`` edge, and a difference sets its ``IRQ_STATUS`` bit. The set
 is ORed in after the W1C clear, so an event wins over a clearing write in
 the same cycle. The copies follow the toggles through ``csr_rst``, so no
-event is invented when the reset is released. Because ``csr_clk`` runs at
+event is invented when the reset is released. The core's clear of the
+toggles can act at the very edge at which ``csr_rst`` is released, after
+the copies took the old values, so ``ev_cleared`` from the sequencer
+masks the compare while a clear of the last two ``clk`` cycles can show
+in the toggles, and the copies take the cleared values without a report.
+Because ``csr_clk`` runs at
 half the rate of ``clk``, the core must not toggle one event line twice
 within two ``clk`` cycles. ``csr_irq`` is registered from the enabled
 status bits, one cycle after the bit is set.

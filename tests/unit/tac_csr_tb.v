@@ -150,7 +150,8 @@ module tac_csr_tb;
         .ev_captured      (ev_toggle[0]),
         .ev_done          (ev_toggle[1]),
         .ev_drained       (ev_toggle[2]),
-        .ev_refused       (ev_toggle[3])
+        .ev_refused       (ev_toggle[3]),
+        .ev_cleared       (1'b0)
     );
 
     // ==================================================================
