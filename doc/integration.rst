@@ -239,8 +239,9 @@ below.
    AXI4-Lite channels    keep working, but a write to ``CMD`` is   cleared, and a transfer in progress
                          answered with SLVERR while                is dropped with no response
                          ``STATUS.CORE_RESET`` is 1
-   registers             kept, and the core copies them again at   returned to their reset values
-                         the next ARM or RETRY
+   RW registers          kept, and the core copies them again at   returned to their reset values, as
+                         the next ARM or RETRY                     is ``IRQ_STATUS``
+   RO registers          0, as the core's state reads              show the core's state, unchanged
    ``csr_irq``           kept                                      cleared
    ===================== ========================================= ====================================
 

@@ -102,7 +102,7 @@ Registers
 
 The register file is a 32-bit AXI4-Lite slave with a 12-bit byte address.
 Registers are word aligned, and the two low address bits are ignored.
-Byte strobes apply to the RW registers. Reads of unlisted addresses return
+Byte strobes apply to the RW registers and to ``IRQ_STATUS``. Reads of unlisted addresses return
 0, and writes to them are ignored, both with OKAY.
 
 .. table::
@@ -128,12 +128,12 @@ Byte strobes apply to the RW registers. Reads of unlisted addresses return
    0x080   ``WIN_LENGTH``    RO     0            13:0 L in samples
    0x084   ``WIN_START``     RO     0            9:0 start ring word
    0x088   ``WIN_ONSET``     RO     0            9:0 P0
-   0x08C   ``LOST_BEATS``    RO     0            31:0, saturating, cleared when ARM is taken
+   0x08C   ``LOST_BEATS``    RO     0            31:0, saturating, cleared when ARM is taken; no beat offered before the capture starts is counted after the clear
    0x090   ``EST_OFFSET``    RO     0            ofs, sign-extended
    0x094   ``EST_AMPLITUDE`` RO     0            amp, sign-extended
    0x098   ``EST_DECAY``     RO     0            17:0 d
-   0x09C   ``FIT_STATUS``    RO     0            pass k (1 to 3) in bits 4k-1:4k-4, {fit, lane[2:0]}
-   0x0A0   ``FIT_SYY_LO``    RO     0            S_yy 31:0 of the last fit pass
+   0x09C   ``FIT_STATUS``    RO     0            pass k (1 to 3) in bits 4k-1:4k-4, {fit, lane[2:0]}, lane 0 when fit is 0
+   0x0A0   ``FIT_SYY_LO``    RO     0            S_yy 31:0 of pass 3 of the last retry
    0x0A4   ``FIT_SYY_HI``    RO     0            S_yy 39:32
    0x0A8   ``PERF_RETRY``    RO     0            cycles of the last retry (specification 4.11)
    0x0AC   ``PERF_LATENCY``  RO     0            correction latency of pass 4's last word
@@ -147,6 +147,13 @@ Byte strobes apply to the RW registers. Reads of unlisted addresses return
 ``DECAYl`` for l at or above ``LANES`` reads 0 and ignores writes. The
 capture settings are used as W = 64 max(16, min(128, ``WINDOW``)) and
 PT = 8 min(``POST_TRIGGER``, W / 8 - 1), so PT is always less than W.
+
+``WIN_LENGTH``, ``WIN_START`` and ``WIN_ONSET`` hold the last captured
+window until the next window ends or ``rst_n``, also across ARM and
+DISARM. ``FIT_STATUS``, ``FIT_FAILED`` and ``PASSk_EST`` are cleared one
+cycle after RETRY is taken. ``FIT_SYY``, ``PERF_RETRY`` and
+``PERF_LATENCY`` keep their values until pass 3 and the end of pass 4
+rewrite them.
 
 The ``STATUS`` fields are:
 
@@ -237,7 +244,10 @@ the core when it is taken.
 
 A command taken in any other state is ignored and sets ``IRQ_STATUS.REFUSED``.
 A write to ``CMD`` while ``STATUS.CORE_RESET`` is 1, or with no or several
-command bits set, is answered with SLVERR and issues nothing.
+command bits set, is answered with SLVERR and issues nothing. Until
+``STATUS.CORE_RESET`` reads 1, at most two ``clk`` cycles after ``rst_n``
+falls, a write to ``CMD`` can be answered with OKAY, and the reset then
+drops the command.
 
 Ordering rules
 ==============
@@ -258,8 +268,8 @@ Where requests meet on one register or resource, the outcome is as follows.
    second flag in one capture                    ignored
    RETRY while pass 4 waits for a drain          refused, as the core is in state retry
    RETRY during pass 4                           refused, ``ERASE_COUNT`` keeps counting
-   pass 4 while a drain runs                     pass 4 starts in the cycle after the drain's last
-                                                 beat is taken
+   pass 4 while a drain runs                     pass 4 starts in the second cycle after the
+                                                 drain's last beat is taken
    ARM while the drain of the last window runs   taken; the drain continues from the output buffer
    W1C write and a new event in one cycle        the event wins, the bit stays set
    ``csr_rst_n`` in mid-transfer                 the transfer is dropped, no response follows

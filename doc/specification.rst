@@ -138,20 +138,30 @@ The minimum length of ``rst_n`` covers the delays in the following table,
 A reset of one domain alone behaves as follows.
 
 * ``rst_n`` alone ends capture, any pass or solve, and the drain. The window
-  held, the estimate and the output buffer's contents are lost (the SRAMs
-  keep their data, but no window is marked valid), and the erasure count
-  is cleared. ``det_tvalid`` falls in the cycle after the synchronized
+  held and the output buffer's contents are lost (the SRAMs keep their
+  data, but no window is marked valid). The estimate and every RO status
+  register (``WIN_*``, ``LOST_BEATS``, ``EST_*``, ``FIT_*``,
+  ``PASSk_EST``, ``PERF_*``, ``ERASE_COUNT``) read 0. ``det_tvalid`` falls in the cycle after the synchronized
   reset is asserted, so a packet in progress ends without ``det_tlast``. Configuration registers keep their
   values, and the core copies them again at the next arm or retry command.
   While the core is in reset, ``STATUS.CORE_RESET`` reads 1 and a write to
-  ``CMD`` is answered with SLVERR and has no effect.
-* ``csr_rst_n`` alone returns every register of the register file to its
-  reset value and clears the AXI4-Lite channels and ``csr_irq``. The
-  erasure count is held in the core and keeps its value. The core carries
-  on: a capture, retry or drain in progress completes with the shadow
-  values it loaded. No command is replayed or invented, because while
-  either reset is asserted the core's copy of each command toggle follows
-  the toggle.
+  ``CMD`` is answered with SLVERR and has no effect. Until
+  ``STATUS.CORE_RESET`` reads 1, at most two ``clk`` cycles after ``rst_n``
+  falls, a write to ``CMD`` can be answered with OKAY, and the reset then
+  drops the command.
+* ``csr_rst_n`` alone returns every RW register and ``IRQ_STATUS`` to its
+  reset value and clears the AXI4-Lite channels and ``csr_irq``. The RO
+  registers show the core's state, which it does not change. The core
+  carries on: a capture, retry or drain in progress completes with the
+  shadow values it loaded. No command is replayed or invented, because
+  while either reset is asserted the core's copy of each command toggle
+  follows the toggle.
+
+The core's event toggles are cleared only while both resets are asserted.
+The register file's copies follow them through its reset, and through any
+clear of the last two ``clk`` cycles without reporting it, so that no
+event is invented however the two resets overlap and no event after the
+release of ``csr_rst_n`` is lost.
 
 Modes
 -----
@@ -203,7 +213,7 @@ has the count F (a multiple of 4). Later flags in the same capture are
 ignored. Capture then takes PT more samples and stops at the next word
 boundary, so the stop count is T = F + 4 + PT, rounded up to a multiple of
 8. If T is less than W at that point, capture continues to the next
-multiple of 64 samples. The window is then:
+multiple of 64 samples (none when T is one). The window is then:
 
 .. table::
 
@@ -312,8 +322,8 @@ For every sample n in point p:
    b[n] = ofs + rne(amp * e[p], 17)          (4 fraction bits)
    c[n] = sat_10(x[n] - rne(b[n], 4))
 
-The estimate (``ofs``, ``amp``, d) is set to zero when the retry command is
-taken, so pass 1 always sees c[n] = x[n]. It is replaced after passes 1 to 3
+The estimate (``ofs``, ``amp``, d) is set to zero when the shadow registers
+are loaded, so pass 1 always sees c[n] = x[n]. It is replaced after passes 1 to 3
 by the solver (section 4.9), or kept when no lane qualifies. A previous
 window's estimate therefore never reaches a new window.
 
@@ -445,8 +455,8 @@ Retry schedule
    =============== =================================== ==================
 
 For L = 8,192 four passes must finish within 8,800 cycles, measured from
-the cycle the retry command is taken to the output-buffer write of the last
-word of pass 4. ``PERF_RETRY`` reports the measured figure and
+the ``cfg_load`` cycle, one cycle after the retry command is taken, to the
+output-buffer write of the last word of pass 4. ``PERF_RETRY`` reports the measured figure and
 ``PERF_LATENCY`` the latency of the last word of pass 4.
 
 Erasure count
@@ -477,7 +487,9 @@ loads its shadow registers for a retry, one cycle after RETRY is taken.
 When ``csr_rst_n`` is asserted between the command and the shadow load,
 the retry is dropped, the shadows are not loaded, the window stays held
 and the count keeps its value, because the load strobe that clears it is
-the same one that opens the erasure gate. The core reset clears it
+the same one that opens the erasure gate. STATE returns to held (from
+done as well), ``FIT_STATUS``, ``FIT_FAILED`` and ``PASSk_EST`` are
+cleared, and the estimate and ``ERASE_COUNT`` keep their values. The core reset clears it
 through the unit's reset copy. The erasure gate must be open at each of
 these edges. ``csr_rst_n`` alone leaves the count unchanged. The clearing
 rules and the read timing at the interface are given in section 3.1 of

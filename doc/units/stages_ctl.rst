@@ -35,29 +35,30 @@ listed in the following table.
    ========= ====== ======================================== ==============================
 
 The pass timing is given in the following table. Cycle 0 is the
-``cfg_load`` cycle, in which RETRY is taken. S is the ``pass_start``
-cycle of the pass, and M = L / 8 is the number of words. The residual
-unit gives ``pt_last`` 10 cycles after the last word is on ``rw_*``, and
-the solver with ``LANES`` = 6 gives ``solve_done`` 89 cycles after
-``solve_start``.
+``cfg_load`` cycle, the cycle after RETRY is taken. S is the
+``pass_start`` cycle of the pass, and M = L / 8 is the number of words.
+The residual unit gives ``pt_last`` 10 cycles after the last word is on
+``rw_*``, and the solver gives ``solve_done`` 9 ``LANES`` + 38 cycles
+after ``solve_start``.
 
 .. table::
 
    ===================================== =========================== ==================
    Event                                 Cycle                       Signal
    ===================================== =========================== ==================
-   RETRY taken, shadows loaded           0                           ``cfg_load``
+   RETRY taken                           -1                          ``take_retry``
+   shadows loaded                        0                           ``cfg_load``
    pass 1 starts                         S = 1                       ``pass_start``
    read address of word k                S + 2 k, k < M              ``rd_word``
    word k on the sample path             S + 2 + 2 k                 ``rw_valid``
    pad words on the sample path          S + 2 M + 2, S + 2 M + 4    ``rw_pad``
    last point                            S + 2 M + 10                ``pt_last``
    fit drain ends, solve starts          S + 2 M + 18                ``solve_start``
-   estimate updated                      S + 2 M + 107               ``solve_done``
-   next pass starts                      S + 2 M + 108               ``pass_start``
+   estimate updated                      S + 2 M + 56 + 9 LANES      ``solve_done``
+   next pass starts                      S + 2 M + 57 + 9 LANES      ``pass_start``
    ===================================== =========================== ==================
 
-A pass of passes 1 to 3 therefore takes 2 M + 108 cycles. The lanes' clock
+A pass of passes 1 to 3 therefore takes 2 M + 57 + 9 ``LANES`` cycles. The lanes' clock
 gate is open from ``pass_start`` to ``solve_start`` and the solver's from
 ``solve_start`` to ``solve_done``, each cycle included. Pass 4 starts in
 the same way. If the drain of the previous retry is still running, pass 4
@@ -84,13 +85,15 @@ offset is added. A retry without a drain wait takes
 
 .. code-block:: text
 
-   PERF_RETRY = 1 + 3 (2 M + 108) + 2 M - 2 + LAT = 8 M + 337
+   PERF_RETRY = 1 + 3 (2 M + 57 + 9 LANES) + 2 M - 2 + LAT
+              = 8 M + 184 + 27 LANES
 
-For L = 8,192 (M = 1,024) this gives 8,529 cycles, the value measured on
-the workload windows. The solver may take up to 127 cycles from
-``solve_start`` to ``solve_done``, which adds at most 3 x 38 cycles and
-gives 8,643 cycles. Both fit within the limit of 8,800 cycles with a margin
-of at least 157 cycles.
+For L = 8,192 (M = 1,024) at the built ``LANES`` = 4 this gives 8,484
+cycles. The solver may take up to 127 cycles from ``solve_start`` to
+``solve_done``, 89 - 9 ``LANES`` more than it does, which adds at most
+3 (89 - 9 ``LANES``) cycles and gives 8 M + 451 = 8,643 cycles at any
+``LANES``. Both fit within the limit of 8,800 cycles with a margin of at
+least 157 cycles.
 
 Capture and raw buffer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -208,7 +211,13 @@ table.
 
 The event toggles are cleared only while both resets are asserted. A
 reset of one domain leaves them as they are, so the register file, which
-compares them with its own copies, sees no event that did not happen.
+compares them with its own copies, sees no event that did not happen. The
+clear (``events_clear``, from ``rst`` and the registered ``csr_rst``) can
+still act at the ``clk`` edge at which the register file leaves reset, or
+one cycle later. ``ev_cleared`` is high for the two cycles after every
+clear, and the register file takes the toggles without a report while it
+is high. No event toggles in those cycles, because a clear needs the core
+reset and an event needs a command or a running pass.
 
 Logic depth
 ~~~~~~~~~~~
