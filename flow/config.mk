@@ -104,7 +104,12 @@ export MACRO_ROWS_HALO_Y      = 2
 # Placement
 # ----------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# A datapath register over TAC_CLONE_LOADS loads, counted past buffers
+# and inverters, is cloned from the first placement, at 4 below the
+# specification's 24 for the scan link and the gates that repair clones.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/clone_stitch.tcl
+export TAC_CLONE_LOADS               = 20
+export TAC_CLONE_INVERTER            = INVx2_ASAP7_75t_R
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/scripts/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scripts/global_place_done.tcl
 export TAC_CHECK_GLOBAL_PLACE        = $(PROJECT_DIR)/scripts/check_global_place.tcl

@@ -99,10 +99,13 @@ proc band_map_class {unit local} {
   return $classes
 }
 
-# Returns {stage unit local mapped} for a register instance name. The
-# stage is "outside" for registers of other units without a stage name,
-# and reset, shadow, none or ambiguous as the map gives it.
+# Returns {stage unit local mapped} for a register instance name, a
+# fanout clone taking its register's. The stage is "outside" for
+# registers of other units without a stage name, and reset, shadow, none
+# or ambiguous as the map gives it.
 proc band_stage_of {instance} {
+  regsub -all {\\} $instance {} instance
+  regsub {_clone[0-9]+$} $instance {} instance
   set stage ""
   set named [regexp {(?:^|[.])([a-z]+_s[0-9]+)_} $instance -> stage]
   if {![regexp {^(u_baseline|u_equalizer|u_slicer|u_residual|u_erasure|u_lane\[[0-9]+\]\.u_fit)\.(.+)$} $instance -> unit local]} {
