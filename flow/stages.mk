@@ -15,6 +15,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export TAC_SRAM_CLOCK_LEVELS  = 2
 export TAC_ERASURE_CLOCK_DELAY = 30
+# The lanes' point copies launch this much later than the tree gives, so
+# that lane_s0 (a copy and a compare, 310 ps above zero slack on a trial
+# tree) comes into the band and rs_s12 gains the same.
+export TAC_BROADCAST_CLOCK_DELAY = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_budgets.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl

@@ -143,10 +143,11 @@ wire [5:0]          sl_s8_tag;
 wire [9:0]          sl_s8_index;
 
 // points, sums and solver
-wire                pt_valid;
-wire [14:0]         pt_value;
-wire                pt_first;
 wire                pt_last;
+wire                lane_pt_valid;
+wire [14:0]         lane_pt_value;
+wire                lane_pt_first;
+wire                lane_pt_last;
 wire [10:0]         sum_n;
 wire [23:0]         sum_y;
 wire [39:0]         sum_yy;
@@ -495,10 +496,11 @@ tac_residual u_residual (
     .bl_s4_raw      (bl_s4_raw),
     .sl_s8_dec      (sl_s8_dec),
     .sl_s8_tag      (sl_s8_tag),
-    .pt_valid       (pt_valid),
-    .pt_value       (pt_value),
-    .pt_first       (pt_first),
     .pt_last        (pt_last),
+    .lane_pt_valid  (lane_pt_valid),
+    .lane_pt_value  (lane_pt_value),
+    .lane_pt_first  (lane_pt_first),
+    .lane_pt_last   (lane_pt_last),
     .sum_n          (sum_n),
     .sum_y          (sum_y),
     .sum_yy         (sum_yy)
@@ -547,10 +549,10 @@ generate
             .cfg_decay   (cfg_decay[18 * lane +: 18]),
             .onset_point (onset_point),
             .pass_start  (pass_start),
-            .pt_valid    (pt_valid),
-            .pt_first    (pt_first),
-            .pt_last     (pt_last),
-            .pt_value    (pt_value),
+            .pt_valid    (lane_pt_valid),
+            .pt_first    (lane_pt_first),
+            .pt_last     (lane_pt_last),
+            .pt_value    (lane_pt_value),
             .lane_decay  (lane_decay[18 * lane +: 18]),
             .lane_se     (lane_se[40 * lane +: 40]),
             .lane_see    (lane_see[40 * lane +: 40]),

@@ -12,10 +12,11 @@ module tac_residual (
   input  [31:0] bl_s4_raw,
   input  [7:0]  sl_s8_dec,
   input  [5:0]  sl_s8_tag,
-  output        pt_valid,
-  output [14:0] pt_value,
-  output        pt_first,
   output        pt_last,
+  output        lane_pt_valid,
+  output [14:0] lane_pt_value,
+  output        lane_pt_first,
+  output        lane_pt_last,
   output [10:0] sum_n,
   output [23:0] sum_y,
   output [39:0] sum_yy
@@ -295,9 +296,12 @@ module tac_residual (
   // tag is {write, fit, last, first, later, live}
   wire rs_point_take = rs_s11_tag[0] & rs_s11_tag[1] & rs_s11_tag[4];
 
-  reg           rs_s12_valid;
-  reg           rs_s12_first;
-  reg           rs_s12_last;
+  (* keep = "true" *) reg          rs_s12_valid;
+  (* keep = "true" *) reg          rs_s12_last;
+  (* keep = "true" *) reg          rs_s12_lane_valid;
+  (* keep = "true" *) reg          rs_s12_lane_first;
+  (* keep = "true" *) reg          rs_s12_lane_last;
+  (* keep = "true" *) reg [PW-1:0] rs_s12_lane_point;
   (* keep = "true" *) reg [PW-1:0] rs_s12_point;
   (* keep = "true" *) reg [PW-1:0] rs_s12_point_sq_p0;
   (* keep = "true" *) reg [PW-1:0] rs_s12_point_sq_p1;
@@ -358,16 +362,36 @@ module tac_residual (
       rs_s12_point_code_p1 <= rs_word_sum[14:7];
   end
 
+  (* keep = "true" *)
   always @(posedge clk) begin
     if (unit_rst) begin
       rs_s12_valid <= 1'b0;
-      rs_s12_first <= 1'b0;
       rs_s12_last  <= 1'b0;
     end else begin
       rs_s12_valid <= rs_point_take;
-      rs_s12_first <= rs_point_take & rs_s11_tag[2];
       rs_s12_last  <= rs_point_take & rs_s11_tag[3];
     end
+  end
+
+  // The lanes read copies of the point and its tags, kept apart from the
+  // S_y loads, so that the flow can delay their clock alone.
+  (* keep = "true" *)
+  always @(posedge clk) begin
+    if (unit_rst) begin
+      rs_s12_lane_valid <= 1'b0;
+      rs_s12_lane_first <= 1'b0;
+      rs_s12_lane_last  <= 1'b0;
+    end else begin
+      rs_s12_lane_valid <= rs_point_take;
+      rs_s12_lane_first <= rs_point_take & rs_s11_tag[2];
+      rs_s12_lane_last  <= rs_point_take & rs_s11_tag[3];
+    end
+  end
+
+  (* keep = "true" *)
+  always @(posedge clk) begin
+    if (rs_point_take)
+      rs_s12_lane_point <= rs_word_sum;
   end
 
   // ====================================================================
@@ -527,10 +551,11 @@ module tac_residual (
     end
   endgenerate
 
-  assign pt_valid = rs_s12_valid;
-  assign pt_value = rs_s12_point;
-  assign pt_first = rs_s12_first;
-  assign pt_last  = rs_s12_last;
+  assign pt_last       = rs_s12_last;
+  assign lane_pt_valid = rs_s12_lane_valid;
+  assign lane_pt_value = rs_s12_lane_point;
+  assign lane_pt_first = rs_s12_lane_first;
+  assign lane_pt_last  = rs_s12_lane_last;
   assign sum_n    = rs_s13_count;
   assign sum_y    = rs_s13_sum_y;
   assign sum_yy   = rs_s14_sum_yy;

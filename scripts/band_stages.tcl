@@ -59,6 +59,7 @@ set band_stage_map {
   u_residual  {^reduce\[[0-9]+\]\.}                              rs_s11
   u_residual  {^square\.}                                        rs_s12
   u_residual  {^pt_(valid|first|last|value)$}                    rs_s12
+  u_residual  {^lane_pt_(valid|first|last|value)$}               rs_s12
   u_residual  {^sum_(y|n)$}                                      rs_s13
   u_residual  {^sum_yy_add\.[yz]$}                               rs_s13
   u_residual  {^sum_yy$}                                         rs_s14

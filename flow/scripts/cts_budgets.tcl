@@ -166,51 +166,78 @@ proc ::tac_error_clock_pins {} {
     return $pins
 }
 
-set delay_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# Splits the clock pins off their leaves behind delay buffers, a level at
+# a time, until their median arrival is $delay later than the tree gave.
+# A level is added while the median falls short of the target by more
+# than half of what the last level gave.
+proc ::tac_delay_clock {label pins delay} {
+    set delay_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set tree_median [::tac_error_median $pins]
+    set target [expr {$tree_median + $delay}]
+    set level 0
+    set median $tree_median
+    set tolerance 2.0
+    while {$median < $target - $tolerance} {
+        if {$level >= 8} { error "cts_budgets: eight delay levels did not bring $label to $target ps" }
+        set groups {}
+        foreach pin $pins {
+            dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+        }
+        set index 0
+        dict for {net group} $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach pin $group {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [llength $group]
+            insert_buffer -buffer_cell [$delay_buffer getName] -net $net -load_pins $group \
+                -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+                -buffer_name ${label}_clk_delay_${level}_$index -net_name ${label}_clk_net_${level}_$index
+            incr index
+        }
+        incr level
+        estimate_parasitics -placement
+        set previous $median
+        set median [::tac_error_median $pins]
+        set tolerance [expr {max(2.0, ($median - $previous) / 2.0)}]
+        puts [format "cts_budgets: %s clock level %d on %d leaves, median arrival %.1f ps (tree %.1f, target %.1f)" \
+                  $label $level $index $median $tree_median $target]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match ${label}_clk_net_* [$net getName]]} { $net setSigType CLOCK }
+    }
+}
+
 set error_pins [::tac_error_clock_pins]
 if {![llength $error_pins]} { error "cts_budgets: no er_s8 register found" }
 puts "cts_budgets: [llength $error_pins] er_s8 registers"
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set tree_median [::tac_error_median $error_pins]
-set target [expr {$tree_median + $::env(TAC_ERASURE_CLOCK_DELAY)}]
-# A level is added while the median falls short of the target by more
-# than half of what the last level gave.
-set level 0
-set error_median $tree_median
-set tolerance 2.0
-while {$error_median < $target - $tolerance} {
-    if {$level >= 4} { error "cts_budgets: four delay levels did not bring er_s8 to $target ps" }
-    set groups {}
-    foreach pin $error_pins {
-        dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+::tac_delay_clock er_s8 $error_pins $::env(TAC_ERASURE_CLOCK_DELAY)
+
+# ----------------------------------------------------------------------
+# Lane point copies delayed
+# ----------------------------------------------------------------------
+
+# Once the point and its tags reach the lanes from copies placed beside
+# them, lane_s0 holds only a copy and a compare and sat 310 ps above
+# zero slack on a trial tree, far over the band. The copies' clock is
+# delayed by TAC_BROADCAST_CLOCK_DELAY, which lane_s0 gives up and their
+# own inputs in rs_s12 gain. Their fanout clones are delayed with them.
+set broadcast_pins {}
+foreach register [all_registers -edge_triggered] {
+    if {[regexp {^u_residual[.](rs_s12_lane_|lane_pt_)} [get_full_name $register]]} {
+        lappend broadcast_pins {*}[get_pins -of_objects $register -filter "is_clock == 1"]
     }
-    set index 0
-    dict for {net pins} $groups {
-        set sum_x 0
-        set sum_y 0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set count [llength $pins]
-        insert_buffer -buffer_cell [$delay_buffer getName] -net $net -load_pins $pins \
-            -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
-            -buffer_name er_s8_clk_delay_${level}_$index -net_name er_s8_clk_net_${level}_$index
-        incr index
-    }
-    incr level
-    estimate_parasitics -placement
-    set previous $error_median
-    set error_median [::tac_error_median $error_pins]
-    set tolerance [expr {max(2.0, ($error_median - $previous) / 2.0)}]
-    puts [format "cts_budgets: er_s8 clock level %d on %d leaves, median arrival %.1f ps (tree %.1f, target %.1f)" \
-              $level $index $error_median $tree_median $target]
 }
-foreach net [[ord::get_db_block] getNets] {
-    if {[string match er_s8_clk_net_* [$net getName]]} { $net setSigType CLOCK }
+if {[llength $broadcast_pins] < 18} {
+    error "cts_budgets: [llength $broadcast_pins] lane point copies found, 18 or more expected"
 }
+puts "cts_budgets: [llength $broadcast_pins] lane point copies"
+::tac_delay_clock rs_s12_lane $broadcast_pins $::env(TAC_BROADCAST_CLOCK_DELAY)
 
 # ----------------------------------------------------------------------
 # Scan chains dealt out by clock leaf
