@@ -586,6 +586,19 @@ output net reaches a slew over 240 ps at SS, the target of the flow's
 own slew repair, because that repair would buffer the net at global
 route and speed its paths past what the recovery read.
 
+No datapath register may drive more than 24 loads, counted past buffers
+and inverters. After the first global placement, which places the cells
+without the pins, every register of a stage, the shadows or a status
+class with more than 20 such loads is cloned. Its loads are cut by
+place, in halves across the longer side, into parts of at most 20. The
+part nearest the register keeps it, and each other part gets a scan
+flip-flop on the same D, clock and scan enable, named after the register
+with the suffix ``_cloneN`` and placed at the part's centre, with one
+inverter where its loads saw the register through an odd number of
+inverters. The clones are stitched into the chains like every other
+flip-flop. The four loads below the limit leave room for the scan link
+and for gates that timing repair later clones.
+
 A timing ECO stage follows detailed routing, before fill. It extracts
 the routed database with the sign-off rules and times mode func at SS
 and FF. Arithmetic stages below 125 ps get faster cells on their worst
@@ -670,7 +683,16 @@ pins are split off their leaves behind one level of ``BUFx4f`` buffers,
 one on each leaf that holds them, which makes their clock about 22 ps
 later at SS than the tree gives. ``er_s9`` gives up the same amount.
 In run release-1.2 the tree put these registers 25 ps before the
-equalizer's, which took ``er_s8`` to the bottom of the band. In run close-1 the mean register clock
+equalizer's, which took ``er_s8`` to the bottom of the band.
+
+The lanes read the point and its tags from copies of the residual unit's
+``rs_s12`` registers (``rs_s12_lane_*``), which the fanout clones place
+beside the lanes. Without buffer trees across the block, ``lane_s0``
+holds only a copy and a compare, and it sat about 310 ps above zero
+slack at SS, over the band. The copies' clock pins are therefore split
+off their leaves behind ``BUFx4f`` levels until their median clock is
+100 ps later than the tree gives. ``lane_s0`` gives up that amount and
+the copies' inputs in ``rs_s12`` gain it. In run close-1 the mean register clock
 arrival at SS was 320 ps on ``clk`` and 348 ps on ``csr_clk``, with 57 ps of
 skew and 26.6 ps of clock slew at TT.
 

@@ -70,7 +70,11 @@ Points and sums. ``pt_valid`` is high once per point, never in two
 consecutive cycles, and points arrive in order 0 to M - 1 in passes 1 to 3
 only. ``pt_first`` marks point 0 and ``pt_last`` point M - 1. Lane sums and
 the shared sums are final at most 8 cycles after ``pt_last``, and hold
-until the next ``pass_start``, which clears them.
+until the next ``pass_start``, which clears them. The residual unit sends
+the point and its tags to the lanes as ``lane_pt_valid``,
+``lane_pt_value``, ``lane_pt_first`` and ``lane_pt_last``, from copies of
+its own registers with a delayed clock, and ``pt_last`` to the sequencer.
+The lanes' ports keep the ``pt_`` names.
 
 .. table::
 
