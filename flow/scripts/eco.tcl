@@ -394,23 +394,26 @@ while {[llength $active] && $round < $round_limit} {
                  -group_path_count $path_count -endpoint_path_count 2 -slack_max $floor]
     set undo {}
     set counts {}
+
+    # A swap invalidates the arcs of paths found before it, so every
+    # path is read before the first swap.
+    set cells {}
     foreach path $paths {
       foreach inst [path_cells $path] {
-        set name [$inst getName]
-        if {[dict exists $undo $name]} {
-          continue
-        }
-        set entry [$inst getMaster]
-        if {[flavour_of [$entry getName]] eq "R" && [master_as $inst L] ne "NULL"} {
-          swap $inst [master_as $inst L]
-          dict incr counts "to LVT"
-        } elseif {[flavour_of [$entry getName]] eq "L" && [master_as $inst SL] ne "NULL" && $slvt_count < $slvt_limit} {
-          swap $inst [master_as $inst SL]
-          dict incr counts "to SLVT"
-        }
-        if {[$inst getMaster] ne $entry} {
-          dict set undo $name [list $inst $entry]
-        }
+        dict set cells [$inst getName] $inst
+      }
+    }
+    foreach {name inst} $cells {
+      set entry [$inst getMaster]
+      if {[flavour_of [$entry getName]] eq "R" && [master_as $inst L] ne "NULL"} {
+        swap $inst [master_as $inst L]
+        dict incr counts "to LVT"
+      } elseif {[flavour_of [$entry getName]] eq "L" && [master_as $inst SL] ne "NULL" && $slvt_count < $slvt_limit} {
+        swap $inst [master_as $inst SL]
+        dict incr counts "to SLVT"
+      }
+      if {[$inst getMaster] ne $entry} {
+        dict set undo $name [list $inst $entry]
       }
     }
     set after [stage_worst $stage]
