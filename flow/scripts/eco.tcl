@@ -173,12 +173,6 @@ proc swappable {inst} {
       return 0
     }
   }
-  # The kit's RVT views of these functions at FF have arcs that the SS
-  # views lack. OpenSTA aborted in path expansion after swaps among them
-  # with both corners loaded, so they keep their flavour.
-  if {[regexp {^(XOR2|XNOR2|HA)} [$master getName]]} {
-    return 0
-  }
   return [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName]]
 }
 
