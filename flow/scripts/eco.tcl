@@ -227,6 +227,15 @@ proc swap {inst master} {
   }
 }
 
+# After swaps, OpenSTA aborted in path expansion (sta::Path::prevArc) on
+# paths that an incremental update had found, even on paths searched
+# after the swaps. Delays are therefore taken as invalid before every
+# path search, which makes it a full update.
+proc fresh_paths {args} {
+  sta::delays_invalid
+  find_timing_paths {*}$args
+}
+
 proc path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
@@ -390,7 +399,7 @@ while {[llength $active] && $round < $round_limit} {
   set next {}
   foreach stage $active {
     set before [stage_worst $stage]
-    set paths [find_timing_paths -to [dict get $stage_pins $stage] -path_delay max \
+    set paths [fresh_paths -to [dict get $stage_pins $stage] -path_delay max \
                  -group_path_count $path_count -endpoint_path_count 2 -slack_max $floor]
     set undo {}
     set counts {}
@@ -447,7 +456,7 @@ foreach stage $band_arithmetic {
     continue
   }
   set before [stage_worst $stage]
-  set paths [find_timing_paths -to [dict get $stage_pins $stage] -path_delay max \
+  set paths [fresh_paths -to [dict get $stage_pins $stage] -path_delay max \
                -group_path_count 400 -endpoint_path_count 4 -slack_max [expr {$top + 200}]]
   set ranked {}
   set seen {}
