@@ -73,6 +73,9 @@ foreach corner {slow fast} {
 }
 puts "eco: [file tail $input_odb] extracted to [file tail $spef]"
 
+# The path searches run on one thread (see fresh_paths).
+set_thread_count 1
+
 # ----------------------------------------------------------------------
 # Endpoints and stages
 # ----------------------------------------------------------------------
