@@ -73,9 +73,6 @@ foreach corner {slow fast} {
 }
 puts "eco: [file tail $input_odb] extracted to [file tail $spef]"
 
-# The path searches run on one thread (see fresh_paths).
-set_thread_count 1
-
 # ----------------------------------------------------------------------
 # Endpoints and stages
 # ----------------------------------------------------------------------
@@ -230,28 +227,58 @@ proc swap {inst master} {
   }
 }
 
-# After swaps, OpenSTA aborted in path expansion (sta::Path::prevArc) on
-# paths that an incremental update had found, even on paths searched
-# after the swaps. Delays are therefore taken as invalid before every
-# path search, which makes it a full update.
-proc fresh_paths {args} {
-  sta::delays_invalid
-  find_timing_paths {*}$args
-}
-
-proc path_cells {path} {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ni {"" NULL} && [swappable [$iterm getInst]]} {
-      dict set cells [[$iterm getInst] getName] [$iterm getInst]
+# Cells on the paths below a slack limit into a stage: the fan-in of its
+# worst endpoints, through logic only, kept where the cell's own worst
+# path is below the limit. The cells are read from pin slacks, not from
+# path expansion, which aborted in OpenSTA (sta::PathExpanded::expand)
+# on the third path search of a session after swaps, also with a full
+# update before each search and on one thread.
+proc low_cells {stage limit count} {
+  set ranked {}
+  foreach pin [dict get $::stage_pins $stage] {
+    set slack [slack_of $pin max]
+    if {$slack ne "" && $slack < $limit} {
+      lappend ranked [list $slack [get_full_name $pin] $pin]
     }
   }
-  dict values $cells
+  set nets {}
+  foreach entry [lrange [lsort -real -index 0 [lsort -index 1 $ranked]] 0 [expr {$count - 1}]] {
+    set db_pin [sta::sta_to_db_pin [lindex $entry 2]]
+    if {$db_pin ni {"" NULL}} {
+      lappend nets [$db_pin getNet]
+    }
+  }
+  set cells {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_sequential [$inst getMaster]] || [cell_slack $inst] >= $limit} {
+        continue
+      }
+      if {[swappable $inst]} {
+        dict set cells [$inst getName] $inst
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  lsort -command by_name [dict values $cells]
+}
+
+proc by_name {a b} {
+  string compare [$a getName] [$b getName]
 }
 
 proc output_slew {inst} {
@@ -402,20 +429,10 @@ while {[llength $active] && $round < $round_limit} {
   set next {}
   foreach stage $active {
     set before [stage_worst $stage]
-    set paths [fresh_paths -to [dict get $stage_pins $stage] -path_delay max \
-                 -group_path_count $path_count -endpoint_path_count 2 -slack_max $floor]
     set undo {}
     set counts {}
-
-    # A swap invalidates the arcs of paths found before it, so every
-    # path is read before the first swap.
-    set cells {}
-    foreach path $paths {
-      foreach inst [path_cells $path] {
-        dict set cells [$inst getName] $inst
-      }
-    }
-    foreach {name inst} $cells {
+    foreach inst [low_cells $stage $floor $path_count] {
+      set name [$inst getName]
       set entry [$inst getMaster]
       if {[flavour_of [$entry getName]] eq "R" && [master_as $inst L] ne "NULL"} {
         swap $inst [master_as $inst L]
@@ -459,17 +476,9 @@ foreach stage $band_arithmetic {
     continue
   }
   set before [stage_worst $stage]
-  set paths [fresh_paths -to [dict get $stage_pins $stage] -path_delay max \
-               -group_path_count 400 -endpoint_path_count 4 -slack_max [expr {$top + 200}]]
   set ranked {}
-  set seen {}
-  foreach path $paths {
-    foreach inst [path_cells $path] {
-      if {![dict exists $seen [$inst getName]] && ![is_sequential [$inst getMaster]]} {
-        dict set seen [$inst getName] 1
-        lappend ranked [list [cell_slack $inst] [$inst getName] $inst]
-      }
-    }
+  foreach inst [low_cells $stage [expr {$top + 200}] 400] {
+    lappend ranked [list [cell_slack $inst] [$inst getName] $inst]
   }
   set moved 0
   foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
