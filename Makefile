@@ -50,7 +50,7 @@ GRT_INPUTS          := flow/stages.mk
 ROUTE_INPUTS        := flow/stages.mk
 ECO_INPUTS          := flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_check.tcl scripts/band_stages.tcl \
                        constraints/func.sdc constraints/shift.sdc
-FILL_INPUTS         := flow/fill.mk flow/config.mk flow/stages.mk flow/scripts/fill.tcl
+FILL_INPUTS         := flow/fill.mk flow/config.mk flow/stages.mk flow/scripts/fill.tcl flow/scripts/route_repair.tcl
 FINAL_INPUTS        := flow/stages.mk flow/scripts/layer_rc.tcl
 
 $(KEYS)/%.key: FORCE
@@ -128,9 +128,12 @@ $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(KEYS)/eco.key
 	    TAC_CHECK_TABLE=$(abspath $(RESULTS))/5_3_eco_shift.tsv \
 	    TAC_CHECK_BEFORE=$(abspath $(RESULTS))/5_3_eco_shift_before.tsv || { rm -f $@; exit 1; }
 
-# Fill reads flow/fill.mk, which adds the SLVT fill to the settings.
+# The nets of the router's last violations are routed again on the ECO
+# database. Fill reads flow/fill.mk, which adds the SLVT fill to the
+# settings.
 ORFS_FILL := $(subst DESIGN_CONFIG=$(CURDIR)/flow/config.mk,DESIGN_CONFIG=$(CURDIR)/flow/fill.mk,$(ORFS))
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_eco.odb $(KEYS)/fill.key
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_3_route_repair
 	$(ORFS_FILL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
 	$(ORFS) do-5_route do-5_route.sdc
 

@@ -3,10 +3,10 @@
 # ======================================================================
 
 # The stock fill step reads 5_2_route.odb, so the step is repeated here
-# on the database that the timing ECO wrote.
+# on the database of the timing ECO and the route repair.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_3_eco.odb 5_1_grt.sdc
+load_design 5_3_eco_repair.odb 5_1_grt.sdc
 
 set_propagated_clock [all_clocks]
 filler_placement $::env(FILL_CELLS)
