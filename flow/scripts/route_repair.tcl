@@ -71,7 +71,11 @@ if {[llength $found]} {
   foreach name [dict keys $moved] {
     set inst [$block findInst $name]
     set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
     $inst setOrient $orient
+    $inst setLocation $x $y
     puts "route_repair: $name mirrored to $orient in place"
   }
   check_placement
