@@ -345,30 +345,28 @@ Note that the VSS share governs when the SoC budgets both rails alike.
 Scan
 ====
 
-The block holds 16 scan chains with 8,850 flip-flops. The four flip-flops
+The block holds 16 scan chains with 9,560 flip-flops. The four flip-flops
 of the two reset synchronizers have an asynchronous reset and are on no
-chain. The chains of run close-1, as shifted in its chain record on the
-final netlist, are listed below.
+chain. Every stage of a chain inverts what it shifts, because the scan
+flip-flop has only an inverted output, so a chain inverts exactly when
+its length is odd. The chains of run release-1.5, as traced on its final
+database, are listed below.
 
 .. table::
 
-   ========= ========================= =========== ========= ===========
-   Chain     Ports                     Clock       Length    Inverting
-   ========= ========================= =========== ========= ===========
-   0         ``scan_in[0]``,           ``clk``     559       yes
-             ``scan_out[0]``
-   1 to 6    ``scan_in[i]``,           ``clk``     560       no
-             ``scan_out[i]``
-   7         ``scan_in[7]``,           ``clk``     559       yes
-             ``scan_out[7]``
-   8 to 14   ``scan_in[i]``,           ``clk``     560       no
-             ``scan_out[i]``
-   15        ``scan_in[15]``,          ``csr_clk`` 452       no
-             ``scan_out[15]``
-   ========= ========================= =========== ========= ===========
+   ============== ========================= =========== ========= ===========
+   Chain          Ports                     Clock       Length    Inverting
+   ============== ========================= =========== ========= ===========
+   0, 2, 4, 6,    ``scan_in[i]``,           ``clk``     605       yes
+   8, 10, 12      ``scan_out[i]``
+   1, 3, 5, 7,    ``scan_in[i]``,           ``clk``     606       no
+   9, 11, 13, 14  ``scan_out[i]``
+   15             ``scan_in[15]``,          ``csr_clk`` 477       yes
+                  ``scan_out[15]``
+   ============== ========================= =========== ========= ===========
 
-Shift runs at 100 MHz, so a load of the longest chain takes 560 cycles
-(5.60 us). The tester must hold the following during shift.
+Shift runs at 100 MHz, so a load of the longest chain takes 606 cycles
+(6.06 us). The tester must hold the following during shift.
 
 .. table::
 
@@ -430,7 +428,7 @@ the SoC must keep apart is listed below.
    streams          each instance has its own capture and detector streams
    scan             16 chains each, 32 in all, on separate tester channels
                     unless the SoC concatenates chains and allows for the
-                    inversions of chains 0 and 7
+                    inversions of chains 0, 2, 4, 6, 8, 10, 12 and 15
    supply           one VDD and one VSS for both. The SoC grid carries twice
                     the current of section 5 and must keep each instance
                     within its IR share.
@@ -463,11 +461,10 @@ commit it was built from. The views are listed below.
    stage slack record             slack of every pipeline stage
    ============================== =============================================
 
-The ECO design of release 1.4 has a set of its own. ``make eco-handoff``
-writes it into ``build/hawkbit_tac_eco/handoff/`` from the ECO's final
-database and the extraction of the last sign-off run of the ECO, with
-the same checks. The cell, its ports and the file and library names are
-those of release 1.3, so the manifest tells the two sets apart.
+The ECO design of release 1.4 has a set of its own, which ``make
+eco-handoff`` writes at tag ``v1.4``. The cell, its ports and the file and
+library names are the same in every release, so the manifest tells the
+sets apart.
 
 The figures of this document are those of run close-1, unless a section
 names run final-1. Runs close-1 and release-1 were built from the same
@@ -483,25 +480,28 @@ release-1.3, in which the timing ECO took 88 cells to faster flavours
 and the erasure unit's error registers have clock buffers of their own.
 The views of release 1.4 come from run release-1.4, whose ECO design is
 release 1.3 rebuilt in that run with the 174 cells of the erasure count
-added and no cell moved. Pins, outline, straps and budgets are
-unchanged. The figures that moved are given in the following table.
+added and no cell moved. The views of release 1.5 come from run
+release-1.5, laid out anew from its RTL with 474 fanout clones, the
+lanes' delayed point copies and one cell mirrored by the route repair.
+Pins, outline, straps and budgets are unchanged. The figures that moved
+are given in the following table.
 
 .. table::
 
-   ================================== ============== =============== =============== =============== ================
-   Figure                             close-1        release-1.1     release-1.2     release-1.3     release-1.4
-   ================================== ============== =============== =============== =============== ================
-   setup slack, func SS               +17.2 ps       +16.1 ps        +27.2 ps        +19.5 ps        +19.0 ps
-   hold slack, func FF                +0.3 ps        +2.5 ps         +5.3 ps         +4.1 ps         +3.4 ps
-   mean clk arrival at SS             320 ps         344 ps          342 ps          342 ps          343 ps
-   csr_clk against clk at SS          +27 ps         +19 ps          +29 ps          +29 ps          +29 ps
-   power of one instance (workload)   57.2 mW        57.8 mW         57.4 mW         57.4 mW         57.4 mW
-   static IR drop                     1.35%          1.38%           1.39%           1.39%           1.39%
-   utilization, start and routed      56.5%, 58.5%   57.0%, 59.1%    55.3%, 57.3%    55.3%, 57.3%    55.3%, 57.4%
-   scan flops on clk chains           559 or 560     573 or 574      573 or 574      573 or 574      573 to 588
-   ================================== ============== =============== =============== =============== ================
+   ================================== ============== =============== =============== =============== ================ ================
+   Figure                             close-1        release-1.1     release-1.2     release-1.3     release-1.4      release-1.5
+   ================================== ============== =============== =============== =============== ================ ================
+   setup slack, func SS               +17.2 ps       +16.1 ps        +27.2 ps        +19.5 ps        +19.0 ps         +30.8 ps
+   hold slack, func FF                +0.3 ps        +2.5 ps         +5.3 ps         +4.1 ps         +3.4 ps          +7.8 ps
+   mean clk arrival at SS             320 ps         344 ps          342 ps          342 ps          343 ps           349 ps
+   csr_clk against clk at SS          +27 ps         +19 ps          +29 ps          +29 ps          +29 ps           +21 ps
+   power of one instance (workload)   57.2 mW        57.8 mW         57.4 mW         57.4 mW         57.4 mW          58.3 mW
+   static IR drop                     1.35%          1.38%           1.39%           1.39%           1.39%            1.34%
+   utilization, start and routed      56.5%, 58.5%   57.0%, 59.1%    55.3%, 57.3%    55.3%, 57.3%    55.3%, 57.4%     55.4%, 58.2%
+   scan flops on clk chains           559 or 560     573 or 574      573 or 574      573 or 574      573 to 588       605 or 606
+   ================================== ============== =============== =============== =============== ================ ================
 
-The Liberty views of releases 1.1 to 1.4 need the SLVT Liberty of the kit beside
+The Liberty views of releases 1.1 to 1.5 need the SLVT Liberty of the kit beside
 the RVT and LVT sets at an SoC top that reads the netlist.
 
 Liberty views against the flat block

@@ -7,7 +7,7 @@ Hawkbit-TAC runs
 ====================
 
 Every run below was made from committed files with the flow of
-``flow/config.mk`` at NUM_CORES = 7 or 8. Up to place-5, slack is setup
+``flow/config.mk`` at NUM_CORES = 7, 8 or 12. Up to place-5, slack is setup
 slack at the slow corner (SS) from the flow's own report, with ideal
 clocks, 30 ps of uncertainty and 5% derates. From route-1 on, WNS, TNS and
 hold are the sign-off command's, on extracted parasitics with propagated
@@ -52,6 +52,8 @@ estimates.
    eco-run-1   4       sign-off       -108.8     -719      +3.3        0          0         15,712         ECO, 5 checks fail; release_1_4.rst
    eco-run-2   4       sign-off       0.0        0         +3.3        0          0         15,711         ECO on pre-1.4; PASS; release_1_4.rst
    release-1.4 4       sign-off       0.0        0         +3.4        0          0         15,712         ECO --release PASS; release_1_4.rst
+   layout-1    4       detailed route n/a        n/a       n/a         0          not run   n/a            clones; band 214.7 ps at global route
+   release-1.5 4       sign-off       0.0        0         +7.8        0          0         15,944         release 1.5; band 141.2 ps; release_1_5.rst
    =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
@@ -106,3 +108,10 @@ All four are recorded in ``release_1_3.rst``, whose run release-1.3 is
 the clean clone of the release. Its first build failed sign-off LVS
 and was built again from the ECO stage (``release_1_3.rst``, section
 3.1).
+
+Run layout-1 built the first layout of release 1.5 with the fanout
+clones at twelve threads. At global route its band spanned 214.7 ps, with
+``lane_s0`` on top, and its timing ECO aborted in OpenSTA, so it was
+stopped. Run release-1.5 is the release's build, with the route repair
+redone in a copy of its folder. Both are recorded in
+``release_1_5.rst``.

@@ -14,7 +14,7 @@ more SRAMs. Control and configuration sit behind AXI4-Lite.
 
 ![routed block](runs/route.png)
 
-The picture is the routed design of run `release-1.3` drawn from its GDS (M2
+The picture is the routed design of run `release-1.5` drawn from its GDS (M2
 blue, M3 green, M4 yellow, M5 orange, M6 violet, M7 cyan, the M9 supply
 straps red), made by `scripts/gds_picture.py`. The routed metal density of
 each layer of run `close-1` is in `runs/density.png`
@@ -28,12 +28,28 @@ release 1.1 (a registered core reset in each datapath unit, the word-0
 basis step as a prefix tree, launch copies for the squarers and the
 erasure unit, and two registers kept apart from their twins) moved or
 copied logic for the stage slack band and leave every port cycle-exact.
-Releases 1.2 and 1.3 changed no RTL. Release 1.4's RTL is release 1.3's
-with `eco/patches/rtl.patch` applied; `rtl/` stays release 1.3's. A later change to `rtl/` needs a
-reason from a report, a review finding or a failing test.
+Releases 1.2 and 1.3 changed no RTL. Release 1.4 added the erasure count
+as a functional ECO, whose RTL was release 1.3's with
+`eco/patches/rtl.patch` applied. `rtl/` holds release 1.5's RTL: release
+1.4's, with the register file's mend for a core reset just after the
+register reset and the lanes' copies of the point. A later change to
+`rtl/` needs a reason from a report, a review finding or a failing test.
 
 A release is signed off only when the sign-off command gives SIGNOFF
-PASS and every record of the project's own passes too. Release 1.3 is signed off: in run `release-1.3` a clean `make signoff` gave SIGNOFF PASS with 29 checks, the record compared, and every record passed, the stage slack band among them (117.3 ps against 150). Releases 1.0 to 1.2 are not signed off, since their band records failed. `signoff/pending` lists nothing.
+PASS and every record of the project's own passes too. `signoff/pending`
+lists nothing. Release 1.3 is signed off: in run `release-1.3` a clean
+`make signoff` gave SIGNOFF PASS with 29 checks, the record compared, and
+every record passed, the stage slack band among them (117.3 ps against
+150). Its fanout figure came from a record that counted stage-named
+registers on their own output nets only. Releases 1.0 to 1.2 are not
+signed off, since their band records failed.
+
+Release 1.5 is release 1.4 laid out anew, with the register file's
+reset-order mend, fanout clones and the lanes' delayed point copies. It
+is signed off: in run `release-1.5` the sign-off command gave SIGNOFF
+PASS with `--record` and with `--release` (29 checks, lock and record
+compared), and every record passed, the band at 141.2 ps and the
+largest datapath fanout at 21 loads (`runs/release_1_5.rst`).
 
 Release 1.4 (tag `v1.4`), which adds `ERASE_COUNT` (0x0B4) and moves `ID`
 to 0x5441_4302 as a functional ECO on release 1.3's database, is signed
@@ -46,13 +62,74 @@ ECO's goals among them; every record of the ECO design passed
 Not signed off as exact figures: every path through the SRAMs rests on
 their typical-only timing view.
 
+## Release 1.5
+
+Release 1.5 is release 1.4 laid out anew from its RTL, with three changes
+and no new function. The register map, `ID` (0x5441_4302) included, is
+release 1.4's.
+
+* A core reset that falls just as the register reset ends no longer sets
+  an `IRQ_STATUS` bit for an event that did not happen. The register file
+  takes the core's clear of the event toggles without a report
+  (`ev_cleared`), and an event after the release still sets its bit.
+  Bench run `+test=resetorder` fails on release 1.4's RTL at exactly the
+  two `rst_n` cycles around the release and passes on release 1.5's.
+* Every datapath register with more than 20 loads, counted past buffers
+  and inverters, is cloned from the first placement
+  (`flow/scripts/fanout_clone.tcl`), and the fanout record counts every
+  datapath register that way.
+* The lanes read copies of the point whose clock the tree delays by
+  100 ps, which keeps `lane_s0` in the band once the clones have removed
+  the broadcast's buffer trees.
+
+Run `release-1.5` built it at NUM_CORES = 12 (`runs/release_1_5.rst`):
+
+| Command (run `release-1.5`) | Result |
+|---|---|
+| `git clone`, at 7dffd87, pulled as the record says; `make final NUM_CORES=12` | stages about two hours of their own (detailed routing 40 minutes); the sign-off of this database failed on one M1 spacing left by the router |
+| the same build, pulled to 45817d2; `make final NUM_CORES=12` | route repair: the NAND5xp2 on both nets mirrored in its site, six nets routed again, 0 violations (17 minutes); fill and final redone |
+| `signoff run signoff/hawkbit_tac.toml --record` | SIGNOFF PASS, 28 checks, `runs/signoff.csv` renewed (14 minutes) |
+| `signoff run signoff/hawkbit_tac.toml --release --out build/signoff/release` | SIGNOFF PASS, 29 checks, lock and record compared (17 of 17 figures); setup +30.8 ps, hold +7.8 ps (25 minutes beside the records and the hand-off) |
+| `make records NUM_CORES=12` | `records: all passed` (37 minutes): band 141.2 ps, latency 14, fanout 21 loads, SLVT 0.4%, utilization 58.2%, 1,360 hold buffers, 9,560 flops on 16 chains, shift with SDF at SS and FF, four-state reset |
+| `scripts/handoff.sh` as `make handoff` runs it, at four threads, `HANDOFF_RUN=release-1.5` | 28 views and the manifest (20 minutes); Liberty views with the 5% OCV PASS against the flat block in func and shift at SS, TT and FF, within 0.23 ps; the band record of the views passes |
+
+The table gives each target of the specification for release 1.5, from
+run `release-1.5` unless another source is named.
+
+| Target | Limit | Release 1.5 (`release-1.5`) | Source |
+|---|---|---|---|
+| Four passes of a full window | at most 8,800 cycles | 8,484 | bench `test=workload` |
+| Correction latency | at most 18 cycles | 14 | bench `test=workload`, latency record |
+| Setup and hold, func and shift, SS/TT/FF | not negative, and not below release 1.1 (+16.1 ps, +2.5 ps) | setup +30.8 ps (func SS), hold +7.8 ps (FF) | sign-off |
+| Static IR drop | at most 2% | 1.34% at 58.3 mW | sign-off |
+| DRC beyond a stock block's rules | none | 0 (31,925 markers in stock rules) | sign-off |
+| Routing | no violation | 0 after the route repair | sign-off |
+| LVS | clean | clean | sign-off |
+| Die area | at most 29,040 um2 | 29,039 um2 (207.63 x 139.86 um, fixed) | sign-off |
+| Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 102,198 after synthesis (LANES = 4), 74,279 logic cells placed | synthesis, sign-off |
+| Starting utilization | 56% on a 3:2 core | 55.4% on the fixed core of 203.31 x 135.54 um; 58.2% routed | records |
+| Stage slack band | 150 ps | 140.5 ps (`eq_s6`, `lane_s2`) to 281.7 ps (`lane_s0`), 141.2 ps, met; status class `erase_count` apart, 47.5 ps | records |
+| Datapath register fanout | at most 24 loads | 21 (`u_residual.rs_s13_valid`'s third clone), 7,950 registers counted past repeaters | records |
+| SLVT share | at most 25% of cells | 0.4% (290 of 70,569) | records |
+| Clock trees | csr_clk matched to clk | clk 349 ps mean at SS, 131 ps spread with the lane copies' 100 ps delay; csr_clk +21.5 ps | records |
+| Hold buffers | at the cause | 1,360 (99.1 um2), 1,253 in release 1.3 | records |
+| Leakage at TT | recovered where slack allows | 1.058 mW | sign-off |
+| Liberty views against the flat block | within 5 ps, inputs and outputs | func and shift at SS, TT and FF, with the 5% OCV in the views: within 0.23 ps | hand-off |
+| Scan, four-state reset | 16 chains, no control output unknown | 15 on clk (605 or 606), 1 of 477 on csr_clk; 9,560 of 9,564 flops; shifted with SDF at SS and FF; no control output unknown | records |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | sign-off, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control (`runs/mutants.rst`) | sign-off, CI |
+
 ## Release 1.4
 
 Release 1.4 is the commit tagged `v1.4`, built at b82629b (the commits
 after it change documents and records only): release 1.3 with the erasure
 count, made as a functional ECO on release 1.3's signed-off database.
-Release 1.3's RTL, constraints and flow are unchanged, and `make signoff`
-still rebuilds it. The RTL, model and testbench changes are patches in
+At that tag release 1.3's RTL, constraints and flow are unchanged, and
+`make signoff` rebuilds it. The ECO's patches, scripts and sign-off
+configuration stay in `eco/` (the configuration is now
+`eco/hawkbit_tac_eco.toml`), but the targets below and `make ci-eco` run
+only at tag `v1.4`, since release 1.5 takes their changes into `rtl/` and
+is laid out anew. The RTL, model and testbench changes are patches in
 `eco/patches`. `make eco` applies them to a copy, synthesizes it with
 release 1.3's settings, and runs `eco/erase_count.tcl` on release 1.3's
 final database: new cells from the patch netlist, connected by query,
@@ -89,7 +166,7 @@ release 1.3 from run `release-1.3`, release 1.4 (the ECO design) from run
 | Cells | planned 52,000 (corrected, see `runs/first_synthesis.rst`) | 101,912 after synthesis (LANES = 4) | 102,125 after synthesis of the patched RTL; the ECO adds 174 cells to release 1.3's layout | synthesis |
 | Starting utilization | 56% on a 3:2 core | 55.3% on the fixed core of 203.31 x 135.54 um; 57.3% routed | 55.3% (release 1.3's placement); 57.4% routed | records |
 | Stage slack band | 150 ps | 128.0 ps (`eq_s6`) to 245.3 ps (`sl_s8`), 117.3 ps, met | 129.5 ps (`eq_s6`) to 245.2 ps (`sl_s8`), 115.7 ps, met; status class `erase_count` apart, 133.9 ps | records |
-| Datapath register fanout | at most 24 loads | 19 | 19 | records |
+| Datapath register fanout | at most 24 loads | not measured: the record of that run gave 19 for stage-named registers on their own output nets only | not measured, as for release 1.3 | records |
 | SLVT share | at most 25% of cells | 0.4% (291 of 69,341) | 0.6% (422 of 69,515) | records |
 | Clock trees | csr_clk matched to clk | clk 342 ps mean at SS, 49 ps spread; csr_clk +29 ps | clk 343 ps mean at SS, 49 ps spread; csr_clk +29 ps | records |
 | Hold buffers | at the cause | 1,253 (91.3 um2), 1,198 in release 1.2 | 1,253 (91.3 um2), none added by the ECO | records |
@@ -159,15 +236,15 @@ The project's test command is
     .ci/run
 
 which installs what it needs and runs `make ci`: the sign-off command's
-lock, design, bench, coverage and mutant checks, the model's own checks,
-and the flow through global placement with the floorplan, constraint and
-early sign-off checks, the lane reset unit test, and the patched
-testbench of release 1.4 on the patched RTL (`make ci-eco`). The flow
-part runs beside the other checks. A run from a clean clone of b82629b
-with an empty HOME took 32 minutes at the lowest priority, beside a
-detailed route of seven threads; in sequence, the last CI run took 42.
+lock, design, bench, coverage and mutant checks on the release's
+testbench (the locked top-level testbench with `tb/hawkbit_tac_tb.patch`,
+applied to a copy by `make bench-source`), the model's own checks and the
+lane reset unit test, and beside them the flow through global placement
+with the floorplan, constraint and early sign-off checks. A run from a
+clean clone of 5dca38a with a new HOME took 15 minutes at four threads
+and low priority, beside the layout of run `release-1.5`.
 
-`make signoff` builds every stage from the committed files into
+`make signoff NUM_CORES=12` builds every stage from the committed files into
 `build/hawkbit_tac/` (synthesis, floorplan, placement, clock tree, global
 and detailed routing, fill and GDS), runs the sign-off command and then
 `make records`, the project's own scripts on the final design: the stage
@@ -175,6 +252,7 @@ slack band, register fanout, clock trees, Vt mix, utilization and pin
 edges, floorplan and chains, hold buffers by class, a scan census and
 shift through every chain, the same shift with SDF delays at SS and FF,
 and a four-state reset simulation. The target fails when either fails.
+`SIGNOFF_ARGS=--release` in the environment applies the release bars.
 Single stages run with `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `final`; a stage is
 redone when the content of its inputs changes. `place` and `cts` end with
@@ -182,18 +260,17 @@ the band swap (`flow/scripts/band_vt.tcl`) and the leakage and area
 recovery (`flow/scripts/recover.tcl`). After detailed routing, the timing
 ECO (`flow/scripts/eco.tcl`, settings in `flow/eco.mk`) acts on the
 routed database with the sign-off extraction and writes `5_3_eco.odb`,
-on which the fill is placed; ECO and fill have keys of their own. The stages of release-1.3 took about 125 minutes on
-seven threads (56 of them in detailed routing, about 28 in the swap and
-recovery stages and 9 in the ECO and its checks), the sign-off command
-about 12 minutes, the records about 35, most of it the SDF shift, and
-the hand-off about 35 at three threads. In runs pre-1.4 and release-1.4,
-on a machine shared with other runs, the same stages took about 215
-and 224 minutes (detailed routing 104) and the sign-off command 28.
-`BAND_STAGE=5_1_grt make band` records the band on any stage's database.
-Releases are built at NUM_CORES = 7, the Makefile's default. Placement
-and routing depend on the thread count, so a build at another count
-gives other figures, and a count named on make's command line enters the
-stage keys.
+on which the fill is placed; ECO and fill have keys of their own. The
+stages of run `release-1.5` took about two hours of their own on
+twelve threads (40 minutes in detailed routing, about 30 in the swap and
+recovery stages, 6 in the timing ECO), the sign-off command about 15
+minutes, and the records about an hour, most of it the SDF shift.
+`BAND_STAGE=5_1_grt make band NUM_CORES=12` records the band on any
+stage's database. Releases are built at NUM_CORES = 12, the Makefile's
+default, and release 1.5 was built with the count named on the command
+line (`make final NUM_CORES=12`). Placement and routing depend on the
+thread count, and a count named on make's command line enters the stage
+keys, so a rebuild must name it the same way.
 The lane reset unit test runs in CI (`make ci-unit`); the other unit
 testbenches in `tests/unit/` are run by hand (their scripts there say
 how).
@@ -205,8 +282,6 @@ insertion and output arc is timed on the flat block with the sign-off
 derates, so the SoC must not derate the block's cell again (the
 integration notes give the commands). Views of releases 1.1 to 1.3 carry
 no derates and are up to 26 ps optimistic at their inputs.
-`make eco-handoff` writes the same set for the ECO design into
-`build/hawkbit_tac_eco/handoff/`.
 
 `make handoff`, run after `make signoff`, writes the views for the SoC
 into `build/hawkbit_tac/handoff/` from the routed database and the last
@@ -241,7 +316,7 @@ Python 3 with NumPy.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | top-level testbench and the SDF scan-shift testbench |
+| `tb/` | top-level testbench (locked), the release's tests as a patch on it, and the scan, SDF and four-state testbenches |
 | `model/` | NumPy model, channel generator and model checks |
 | `tests/` | vectors (`cases/`, generated) and unit testbenches (`unit/`) |
 | `constraints/` | SDC of the flow and of the sign-off modes `func` and `shift` |
@@ -250,3 +325,4 @@ Python 3 with NumPy.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, review record |
 | `runs/` | run table and records |
+| `eco/` | the functional ECO of release 1.4 (patches, scripts, sign-off configuration), run at tag `v1.4` |
