@@ -241,8 +241,8 @@ testbench (the locked top-level testbench with `tb/hawkbit_tac_tb.patch`,
 applied to a copy by `make bench-source`), the model's own checks and the
 lane reset unit test, and beside them the flow through global placement
 with the floorplan, constraint and early sign-off checks. A run from a
-clean clone of 5dca38a with a new HOME took 15 minutes at four threads
-and low priority, beside the layout of run `release-1.5`.
+clean clone of 45817d2 with a new HOME took 18 minutes at four threads
+and low priority, beside the sign-off runs of `release-1.5`.
 
 `make signoff NUM_CORES=12` builds every stage from the committed files into
 `build/hawkbit_tac/` (synthesis, floorplan, placement, clock tree, global
