@@ -462,7 +462,7 @@ commit it was built from. The views are listed below.
    ============================== =============================================
 
 The ECO design of release 1.4 has a set of its own, which ``make
-eco-handoff`` writes at tag ``v1.4``. The cell, its ports and the file and
+eco-handoff`` writes at commit e4543cc. The cell, its ports and the file and
 library names are the same in every release, so the manifest tells the
 sets apart.
 

@@ -547,10 +547,10 @@ and gave the squarers and the equalizer their own launch copies (section
 
 Release 1.4 adds the erasure count (section 4.12) and a new ``ID`` value
 as a functional ECO on the signed-off database of release 1.3. No port,
-latency, SRAM content or other register changes. Release 1.3's RTL,
-constraints and flow stay as they are, so that release 1.3 can still be
-rebuilt exactly, and the RTL of release 1.4 is release 1.3's with the
-change applied as a patch. The new cells are placed beside the erasure
+latency, SRAM content or other register changes. At commit e4543cc
+(release 1.4), release 1.3's RTL, constraints and flow are unchanged, and
+the RTL of release 1.4 is release 1.3's with the change applied as a
+patch. Release 1.5 takes that change into the RTL. The new cells are placed beside the erasure
 unit on its clock. Their flip-flops are linked as one run inside the scan
 chain segment of their own clock leaf, and the select register of 0x0B4
 joins a ``csr_clk`` chain. Modes ``func`` and ``shift`` are timed at SS and

@@ -46,12 +46,13 @@ signed off, since their band records failed.
 
 Release 1.5 is release 1.4 laid out anew, with the register file's
 reset-order mend, fanout clones and the lanes' delayed point copies. It
-is signed off: in run `release-1.5` the sign-off command gave SIGNOFF
-PASS with `--record` and with `--release` (29 checks, lock and record
-compared), and every record passed, the band at 141.2 ps and the
-largest datapath fanout at 21 loads (`runs/release_1_5.rst`).
+is not signed off yet: the requirements sign a release off by one `make
+signoff` from a clean checkout, and for release 1.5 that run (run
+`release-1.5r`, `SIGNOFF_ARGS=--release`, NUM_CORES = 12, at 292491d)
+has not yet given its result. Run `release-1.5` built the same database
+in stages over several commits and passed (`runs/release_1_5.rst`).
 
-Release 1.4 (tag `v1.4`), which adds `ERASE_COUNT` (0x0B4) and moves `ID`
+Release 1.4 (commit e4543cc), which adds `ERASE_COUNT` (0x0B4) and moves `ID`
 to 0x5441_4302 as a functional ECO on release 1.3's database, is signed
 off: in run `release-1.4`, one clean clone rebuilt release 1.3 (SIGNOFF
 PASS, `records: all passed`), ran the ECO, and its sign-off with
@@ -121,14 +122,14 @@ run `release-1.5` unless another source is named.
 
 ## Release 1.4
 
-Release 1.4 is the commit tagged `v1.4`, built at b82629b (the commits
+Release 1.4 is commit e4543cc, built at b82629b (the commits
 after it change documents and records only): release 1.3 with the erasure
 count, made as a functional ECO on release 1.3's signed-off database.
-At that tag release 1.3's RTL, constraints and flow are unchanged, and
+At that commit release 1.3's RTL, constraints and flow are unchanged, and
 `make signoff` rebuilds it. The ECO's patches, scripts and sign-off
 configuration stay in `eco/` (the configuration is now
 `eco/hawkbit_tac_eco.toml`), but the targets below and `make ci-eco` run
-only at tag `v1.4`, since release 1.5 takes their changes into `rtl/` and
+only at commit e4543cc, since release 1.5 takes their changes into `rtl/` and
 is laid out anew. The RTL, model and testbench changes are patches in
 `eco/patches`. `make eco` applies them to a copy, synthesizes it with
 release 1.3's settings, and runs `eco/erase_count.tcl` on release 1.3's
@@ -178,7 +179,7 @@ release 1.3 from run `release-1.3`, release 1.4 (the ECO design) from run
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `v1.3`. It closes the stage slack band
+Release 1.3 is commit 29c5a10. It closes the stage slack band
 on the routed database with the same RTL. A trace of release-1.2 found
 the erasure unit's error registers clocked 25 ps before the equalizer
 by the tree, and a recovered gate whose slew the flow's repair later
@@ -204,17 +205,17 @@ table of release 1.4 above.
 
 ## Release 1.2
 
-Release 1.2 is commit 643b069 and the documents after it (tag `v1.2`,
-record in `runs/release_1_2.rst`). It recovered area and leakage with the
-same RTL (starting utilization 55.30%). Its sign-off runs passed, with
-setup +27.2 ps at SS and hold +5.3 ps at FF, and its band record failed
-at 78.1 ps (`er_s8`) to 267.6 ps (`sl_s8`), 189.5 ps. Its Liberty views
+Release 1.2 is commit 643b069 and the documents after it (record in
+`runs/release_1_2.rst`). It recovered area and leakage with the same RTL
+(starting utilization 55.30%). Its sign-off runs passed, with setup
++27.2 ps at SS and hold +5.3 ps at FF, and its band record failed at
+78.1 ps (`er_s8`) to 267.6 ps (`sl_s8`), 189.5 ps. Its Liberty views
 carried one output arc each, and the comparison with the flat block
 failed on the outputs by up to 32.6 ps. It is not signed off.
 
 ## Release 1.1
 
-Release 1.1 is commit 109a744 (tag `v1.1`, record in
+Release 1.1 is commit 109a744 (record in
 `runs/release_1_1.rst`). Its sign-off runs passed, with setup +16.1 ps
 at SS and hold +2.5 ps at FF, and its band record failed at 84.3 ps
 (`er_s8`) to 295.4 ps (`lane_s0`) in mode `func`, with a starting
@@ -223,7 +224,7 @@ utilization of 57.01%. Rebuilt from a clean clone at NUM_CORES = 7 (run
 
 ## Release 1.0
 
-Release 1.0 is commit 321db03 (tag `v1.0`, record in
+Release 1.0 is commit 321db03 (record in
 `runs/release_1.rst`). Its sign-off runs passed, with setup +19.6 ps at
 SS and hold +0.3 ps at FF on the SRAM write data, and its band record
 failed at 39.2 ps (`bl_s0`) to 286.4 ps (`er_s13`) in mode `func`. It is
@@ -325,4 +326,4 @@ Python 3 with NumPy.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, review record |
 | `runs/` | run table and records |
-| `eco/` | the functional ECO of release 1.4 (patches, scripts, sign-off configuration), run at tag `v1.4` |
+| `eco/` | the functional ECO of release 1.4 (patches, scripts, sign-off configuration), run at commit e4543cc |
