@@ -349,7 +349,7 @@ The block holds 16 scan chains with 9,560 flip-flops. The four flip-flops
 of the two reset synchronizers have an asynchronous reset and are on no
 chain. Every stage of a chain inverts what it shifts, because the scan
 flip-flop has only an inverted output, so a chain inverts exactly when
-its length is odd. The chains of run release-1.5, as traced on its final
+its length is odd. The chains of run release-1.5r, as traced on its final
 database, are listed below.
 
 .. table::
@@ -481,15 +481,16 @@ and the erasure unit's error registers have clock buffers of their own.
 The views of release 1.4 come from run release-1.4, whose ECO design is
 release 1.3 rebuilt in that run with the 174 cells of the erasure count
 added and no cell moved. The views of release 1.5 come from run
-release-1.5, laid out anew from its RTL with 474 fanout clones, the
-lanes' delayed point copies and one cell mirrored by the route repair.
+release-1.5r, one ``make signoff`` of the release commit, laid out anew
+from its RTL with 474 fanout clones, the lanes' delayed point copies and
+one cell mirrored by the route repair.
 Pins, outline, straps and budgets are unchanged. The figures that moved
 are given in the following table.
 
 .. table::
 
    ================================== ============== =============== =============== =============== ================ ================
-   Figure                             close-1        release-1.1     release-1.2     release-1.3     release-1.4      release-1.5
+   Figure                             close-1        release-1.1     release-1.2     release-1.3     release-1.4      release-1.5r
    ================================== ============== =============== =============== =============== ================ ================
    setup slack, func SS               +17.2 ps       +16.1 ps        +27.2 ps        +19.5 ps        +19.0 ps         +30.8 ps
    hold slack, func FF                +0.3 ps        +2.5 ps         +5.3 ps         +4.1 ps         +3.4 ps          +7.8 ps

@@ -12,13 +12,15 @@ core's event toggles at its own release from reset. Every datapath
 register with more than 20 loads is cloned after the first placement,
 and the fanout record counts every datapath register past repeaters.
 The lanes read delayed copies of the point, which keeps ``lane_s0`` in
-the band once the clones have shortened the broadcast. Every figure
-below names the run that made it.
+the band once the clones have shortened the broadcast. Run
+release-1.5r, one ``make signoff`` from a clean checkout of the release
+commit, signed it off (section 10). Every figure below names the run
+that made it.
 
 1. Runs
 =======
 
-Both runs were made at NUM_CORES = 12 from committed files.
+All three runs were made at NUM_CORES = 12 from committed files.
 
 .. table::
 
@@ -40,6 +42,12 @@ Both runs were made at NUM_CORES = 12 from committed files.
                 ``signoff run signoff/hawkbit_tac.toml --record``, ``make
                 records NUM_CORES=12``, the same sign-off with
                 ``--release`` and ``make handoff``
+   release-1.5r ``SIGNOFF_ARGS=--release make signoff NUM_CORES=12`` in a
+                clean checkout of 292491d, the release commit: every stage
+                from synthesis to GDS, the sign-off command with the
+                release bars and the records, in one pass; then
+                ``make handoff NUM_CORES=12`` with ``HANDOFF_RUN``
+                set to ``release-1.5r`` (section 10)
    ============ ============================================================
 
 Each pull changed only the inputs of the stage that was then redone
@@ -47,8 +55,10 @@ Each pull changed only the inputs of the stage that was then redone
 ``eco.mk``, the fill stage's ``route_repair.tcl``, ``fill.tcl`` and
 ``Makefile``), besides documents, tests and records, and no stage was
 redone from a changed input of an earlier one. Every stage of the run was
-thus built from the inputs that the release commit holds, and a clean
-build of it at 12 threads repeats it. Runs that failed or were stopped
+thus built from the inputs that the release commit holds. Run
+release-1.5r repeated it in one pass and gave the same layout and
+figures (section 10); sections 2 to 9 give the figures of run
+release-1.5, which equal release-1.5r's. Runs that failed or were stopped
 are described where they belong below. The sign-off of the database
 before the route repair and the records on it (all passed, 38 minutes)
 are not the release's figures.
@@ -397,13 +407,92 @@ extraction of the ``--record`` sign-off:
 The views need the kit's SLVT Liberty beside the RVT and LVT sets at an
 SoC top that reads the netlist, as for releases 1.1 to 1.4.
 
-10. What failed and what was not checked
+10. Run release-1.5r: one clean ``make signoff``
+================================================
+
+A clean checkout of 292491d, the release commit, in an empty folder
+with no build, ran
+
+.. code-block:: text
+
+   SIGNOFF_ARGS=--release make signoff NUM_CORES=12
+
+which rebuilt every stage from synthesis to GDS, ran the sign-off
+command with the release bars and then ``make records``, and ended with
+exit 0 after 142 minutes on twelve threads. The stages took 105 minutes:
+synthesis 4, floorplan 2, placement 13, clock tree 21, global route 5,
+detailed routing 39, timing ECO 2, route repair 15, fill and final 4.
+The route repair met the same single router violation as run
+release-1.5 (``_018118_`` and ``_018119_``), mirrored the same NAND5xp2
+(``_122589_``) and routed its six nets again. The sign-off command took
+10 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  lvs          7 of 7 items passed, 228 s
+   PASS  routing      6 of 6 items passed, 470 s
+   PASS  ir           2 of 2 items passed, 509 s
+   PASS  drc          3 of 3 items passed, 509 s
+         note: 31925 markers lie in 21 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 571 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_retry_cycles=8484 bench_correction_latency=14 synth_cells=1.022e+05 die_area_um2=29039 core_area_um2=27557 cell_area_um2=10326 wire_length_um=3.6685e+05 power_mw=58.289 period_ns=0.909 setup_slack_ns=0.030785 hold_slack_ns=0.00776 timed_endpoints=39572 exceptions=8 excepted_endpoints=2422 max_delays_ns=10.909
+   SIGNOFF PASS hawkbit_tac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The records took 28 minutes:
+
+.. code-block:: text
+
+   BAND PASS: arithmetic stages span 140.5 ps (lane_s2) to 281.7 ps (lane_s0), 141.2 ps against a 150 ps band
+   LATENCY PASS: correction latency 14 cycles in run hawkbit_tac, as signed off for hawkbit_tac
+   FANOUT PASS: largest fanout 21 loads (u_residual.rs_s13_valid$_SDFF_PP0__clone3, through 1 repeaters), limit 24
+   CLOCK PASS: both trees built and apart, every sink timed
+   VT PASS: SLVT holds 0.4% of the cells, limit 25.0%
+   UTILIZATION PASS: final utilization 58.2%, every pin on its edge
+   CHECK PASS: floorplan, pins, scan chains and layers
+   HOLD PASS: 1360 hold buffers classified
+   SCAN TRACE PASS: 9560 flops on 16 chains, equal to scan_chains_cts.tsv
+   SCAN FLUSH PASSED  16 chains, 1310 clk cycles
+   SCAN SDF PASSED  SS 16 chains in 911 s, FF 16 chains in 964 s
+   XPROP PASSED  13 outputs, 845 samples, 64 reads
+   records: all passed
+
+Against run release-1.5, the final DEF and the final netlist are equal
+once the folder name that Yosys writes into some net names is taken out,
+and the sign-off reports give all 94 figures equal but the RTL
+simulation time. The metrics that the flow writes for synthesis, floorplan,
+placement, clock tree, global and detailed routing, fill and the final
+report read the same in both runs. The layout
+picture ``route.png`` was drawn from this run's GDS.
+
+Then ``make handoff NUM_CORES=12``, with ``HANDOFF_RUN`` set to
+``release-1.5r`` in the environment, rebuilt no stage and wrote the 28
+views and the manifest in 12 minutes from the signed-off database and
+its sign-off extraction (manifest: commit 292491d, tree clean, SIGNOFF
+PASS):
+
+.. code-block:: text
+
+   mode   corner result difference  at port        check
+   func   SS     PASS        +0.18  det_tdata[0]   min
+   func   TT     PASS        -0.23  csr_rdata[3]   max
+   func   FF     PASS        -0.17  csr_rdata[2]   min
+   shift  SS     PASS        +0.18  det_tdata[0]   min
+   shift  TT     PASS        -0.23  csr_rdata[3]   max
+   shift  FF     PASS        -0.17  csr_rdata[2]   min
+   Liberty views PASS against the flat block in func, shift at SS, TT, FF, within 5.0 ps
+   MANIFEST: 28 views, BAND PASS: arithmetic stages span 140.5 ps (lane_s2) to 281.7 ps (lane_s0), 141.2 ps against a 150 ps band
+
+The Liberty views and the LEF equal those of run release-1.5 line for
+line. The views delivered with release 1.5 are this run's.
+
+11. What failed and what was not checked
 ========================================
 
-* The release was not built again from one clean clone in one pass. Its
-  build spans the commits and the two folders of section 1, each stage
-  built once from the inputs that the release commit holds, so a clean
-  build at 12 threads should repeat it, but that was not run.
 * ``ID`` still reads 0x5441_4302, release 1.4's value, although the RTL
   changed. A driver cannot tell release 1.5 from release 1.4 by it.
 * That no event can toggle in the two cycles after a clear of the

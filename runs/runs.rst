@@ -18,43 +18,44 @@ estimates.
 
 .. table::
 
-   =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
-   Run         LANES   Stage reached  WNS (ps)   TNS (ps)  Hold (ps)   Overflow   DRC       Area (um2)     Note
-   =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
-   synth-1     6       synthesis      n/a        n/a       n/a         n/a        n/a       17,577         112,435 cells; sets LANES = 4
-   place-2     4       placement      -5.9       -147      not run     not run    not run   15,623         only scan_en paths to SE pins fail
-   place-3     4       placement      0.0        0         not run     not run    not run   15,723         worst slack +31 ps
-   place-4     4       placement      0.0        0         not run     not run    not run   15,716         new solver; worst slack +28.8 ps
-   place-5     4       placement      0.0        0         not run     not run    not run   15,716         scan chain 15 on csr_clk; as place-4
-   route-1     4       sign-off       0.0        0         -11.5       0          5,850     16,013         setup +16.8 ps; see route_1.rst
-   final-1     4       sign-off       0.0        0         +10.3       0          0         16,231         frozen RTL; setup +10.7 ps; final_1.rst
-   eco-1       4       ECO route      n/a        n/a       +10.2       n/a        n/a       16,231         stopped; whole block rerouted; eco_1.rst
-   hold-2      4       global route   -2.6       -17       +12.0       0          not run   n/a            1,354 hold buffers; hold.rst
-   hold-3      4       global route   -2.6       n/a       +12.0       0          not run   n/a            1,501 hold buffers; closing flow; hold.rst
-   band-1      4       placement      +38.9      0         not run     not run    not run   15,729         band 320.8 ps at placement; band_1.rst
-   band-2      4       placement      +31.6      0         not run     not run    not run   15,796         band 289.8 ps at placement; band_2.rst
-   band-3      4       global route   +30.6      0         not run     0          not run   15,801         band 210.1 ps placed, 241.9 ps GRT; band_3.rst
-   close-1     4       sign-off       0.0        0         +0.3        0          0         16,029         band RTL, hold flow; setup +17.2 ps; close_1.rst
-   release-1   4       sign-off       0.0        0         +0.3        0          0         16,029         release 1.0; setup +19.6 ps; release_1.rst
-   rel-1.1a    4       fill (stopped) n/a        n/a       n/a         not read   not run   n/a            eda7620; fill DPL-0050; release_1_1.rst
-   release-1.1 4       sign-off       0.0        0         +2.5        0          0         16,183         release 1.1; band 211.1 ps; release_1_1.rst
-   rel-1.1r    4       sign-off       0.0        0         +2.5        0          0         16,183         v1.1 rebuilt; equal figures; release_1_2.rst
-   lib-1       4       placement      +37.3      0         not run     not run    not run   14,654         every xp drive; start 52.27%; release_1_2.rst
-   lib-2       4       floorplan      n/a        n/a       n/a         n/a        n/a       15,240         complex xp gates only; start 55.30%
-   cts-1       4       global route   +1.1       0         +12.0       0          not run   n/a            SRAM clock raised; 1,147 hold buffers
-   release-1.2 4       sign-off       0.0        0         +5.3        0          0         15,692         release 1.2; band 189.5 ps; release_1_2.rst
-   cts-2       4       tree swap      n/a        n/a       n/a         not run    not run   n/a            er_s8 clock +23.3 ps; release_1_3.rst
-   rec-1       4       placement      n/a        n/a       n/a         not run    not run   n/a            recovery slew pass, 52 set back
-   eco-1       4       ECO (stopped)  n/a        n/a       n/a         not read   not run   n/a            drive changes; full reroute, stopped
-   eco-2       4       ECO            +27.8      0         +5.3        0          0 (route) n/a            release-1.2 routed; band 142.3 ps
-   release-1.3 4       sign-off       0.0        0         +4.1        0          0         15,691         release 1.3; band 117.3 ps; release_1_3.rst
-   pre-1.4     4       sign-off       0.0        0         +4.1        0          0         15,691         release 1.3 rebuilt; release_1_4.rst
-   eco-run-1   4       sign-off       -108.8     -719      +3.3        0          0         15,712         ECO, 5 checks fail; release_1_4.rst
-   eco-run-2   4       sign-off       0.0        0         +3.3        0          0         15,711         ECO on pre-1.4; PASS; release_1_4.rst
-   release-1.4 4       sign-off       0.0        0         +3.4        0          0         15,712         ECO --release PASS; release_1_4.rst
-   layout-1    4       detailed route n/a        n/a       n/a         0          not run   n/a            clones; band 214.7 ps at global route
-   release-1.5 4       sign-off       0.0        0         +7.8        0          0         15,944         release 1.5; band 141.2 ps; release_1_5.rst
-   =========== ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+   ============ ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+   Run          LANES   Stage reached  WNS (ps)   TNS (ps)  Hold (ps)   Overflow   DRC       Area (um2)     Note
+   ============ ======= ============== ========== ========= =========== ========== ========= ============== ====================================
+   synth-1      6       synthesis      n/a        n/a       n/a         n/a        n/a       17,577         112,435 cells; sets LANES = 4
+   place-2      4       placement      -5.9       -147      not run     not run    not run   15,623         only scan_en paths to SE pins fail
+   place-3      4       placement      0.0        0         not run     not run    not run   15,723         worst slack +31 ps
+   place-4      4       placement      0.0        0         not run     not run    not run   15,716         new solver; worst slack +28.8 ps
+   place-5      4       placement      0.0        0         not run     not run    not run   15,716         scan chain 15 on csr_clk; as place-4
+   route-1      4       sign-off       0.0        0         -11.5       0          5,850     16,013         setup +16.8 ps; see route_1.rst
+   final-1      4       sign-off       0.0        0         +10.3       0          0         16,231         frozen RTL; setup +10.7 ps; final_1.rst
+   eco-1        4       ECO route      n/a        n/a       +10.2       n/a        n/a       16,231         stopped; whole block rerouted; eco_1.rst
+   hold-2       4       global route   -2.6       -17       +12.0       0          not run   n/a            1,354 hold buffers; hold.rst
+   hold-3       4       global route   -2.6       n/a       +12.0       0          not run   n/a            1,501 hold buffers; closing flow; hold.rst
+   band-1       4       placement      +38.9      0         not run     not run    not run   15,729         band 320.8 ps at placement; band_1.rst
+   band-2       4       placement      +31.6      0         not run     not run    not run   15,796         band 289.8 ps at placement; band_2.rst
+   band-3       4       global route   +30.6      0         not run     0          not run   15,801         band 210.1 ps placed, 241.9 ps GRT; band_3.rst
+   close-1      4       sign-off       0.0        0         +0.3        0          0         16,029         band RTL, hold flow; setup +17.2 ps; close_1.rst
+   release-1    4       sign-off       0.0        0         +0.3        0          0         16,029         release 1.0; setup +19.6 ps; release_1.rst
+   rel-1.1a     4       fill (stopped) n/a        n/a       n/a         not read   not run   n/a            eda7620; fill DPL-0050; release_1_1.rst
+   release-1.1  4       sign-off       0.0        0         +2.5        0          0         16,183         release 1.1; band 211.1 ps; release_1_1.rst
+   rel-1.1r     4       sign-off       0.0        0         +2.5        0          0         16,183         v1.1 rebuilt; equal figures; release_1_2.rst
+   lib-1        4       placement      +37.3      0         not run     not run    not run   14,654         every xp drive; start 52.27%; release_1_2.rst
+   lib-2        4       floorplan      n/a        n/a       n/a         n/a        n/a       15,240         complex xp gates only; start 55.30%
+   cts-1        4       global route   +1.1       0         +12.0       0          not run   n/a            SRAM clock raised; 1,147 hold buffers
+   release-1.2  4       sign-off       0.0        0         +5.3        0          0         15,692         release 1.2; band 189.5 ps; release_1_2.rst
+   cts-2        4       tree swap      n/a        n/a       n/a         not run    not run   n/a            er_s8 clock +23.3 ps; release_1_3.rst
+   rec-1        4       placement      n/a        n/a       n/a         not run    not run   n/a            recovery slew pass, 52 set back
+   eco-1        4       ECO (stopped)  n/a        n/a       n/a         not read   not run   n/a            drive changes; full reroute, stopped
+   eco-2        4       ECO            +27.8      0         +5.3        0          0 (route) n/a            release-1.2 routed; band 142.3 ps
+   release-1.3  4       sign-off       0.0        0         +4.1        0          0         15,691         release 1.3; band 117.3 ps; release_1_3.rst
+   pre-1.4      4       sign-off       0.0        0         +4.1        0          0         15,691         release 1.3 rebuilt; release_1_4.rst
+   eco-run-1    4       sign-off       -108.8     -719      +3.3        0          0         15,712         ECO, 5 checks fail; release_1_4.rst
+   eco-run-2    4       sign-off       0.0        0         +3.3        0          0         15,711         ECO on pre-1.4; PASS; release_1_4.rst
+   release-1.4  4       sign-off       0.0        0         +3.4        0          0         15,712         ECO --release PASS; release_1_4.rst
+   layout-1     4       detailed route n/a        n/a       n/a         0          not run   n/a            clones; band 214.7 ps at global route
+   release-1.5  4       sign-off       0.0        0         +7.8        0          0         15,944         release 1.5; band 141.2 ps; release_1_5.rst
+   release-1.5r 4       sign-off       0.0        0         +7.8        0          0         15,944         clean make signoff --release; PASS
+   ============ ======= ============== ========== ========= =========== ========== ========= ============== ====================================
 
 The area is the design area (standard cells and the eight SRAMs).
 Run place-4 was made at commit ceaba6a; its record is ``place_4.rst``, and
@@ -112,6 +113,8 @@ and was built again from the ECO stage (``release_1_3.rst``, section
 Run layout-1 built the first layout of release 1.5 with the fanout
 clones at twelve threads. At global route its band spanned 214.7 ps, with
 ``lane_s0`` on top, and its timing ECO aborted in OpenSTA, so it was
-stopped. Run release-1.5 is the release's build, with the route repair
-redone in a copy of its folder. Both are recorded in
-``release_1_5.rst``.
+stopped. Run release-1.5 built the release in stages, with the route
+repair redone in a copy of its folder. Run release-1.5r is one ``make
+signoff`` with the release bars from a clean checkout of the release
+commit, which gave the same layout and figures and signed the release
+off. All three are recorded in ``release_1_5.rst``.

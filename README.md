@@ -14,7 +14,7 @@ more SRAMs. Control and configuration sit behind AXI4-Lite.
 
 ![routed block](runs/route.png)
 
-The picture is the routed design of run `release-1.5` drawn from its GDS (M2
+The picture is the routed design of run `release-1.5r` drawn from its GDS (M2
 blue, M3 green, M4 yellow, M5 orange, M6 violet, M7 cyan, the M9 supply
 straps red), made by `scripts/gds_picture.py`. The routed metal density of
 each layer of run `close-1` is in `runs/density.png`
@@ -46,11 +46,12 @@ signed off, since their band records failed.
 
 Release 1.5 is release 1.4 laid out anew, with the register file's
 reset-order mend, fanout clones and the lanes' delayed point copies. It
-is not signed off yet: the requirements sign a release off by one `make
-signoff` from a clean checkout, and for release 1.5 that run (run
-`release-1.5r`, `SIGNOFF_ARGS=--release`, NUM_CORES = 12, at 292491d)
-has not yet given its result. Run `release-1.5` built the same database
-in stages over several commits and passed (`runs/release_1_5.rst`).
+is signed off: in run `release-1.5r`, one `make signoff` with
+`SIGNOFF_ARGS=--release` at NUM_CORES = 12, from a clean checkout of
+292491d, rebuilt every stage to GDS with the timing ECO and the route
+repair, gave SIGNOFF PASS with 29 checks (lock and record compared), and
+every record passed, the band at 141.2 ps and the largest datapath
+fanout at 21 loads (`runs/release_1_5.rst`).
 
 Release 1.4 (commit e4543cc), which adds `ERASE_COUNT` (0x0B4) and moves `ID`
 to 0x5441_4302 as a functional ECO on release 1.3's database, is signed
@@ -83,21 +84,18 @@ release 1.4's.
   100 ps, which keeps `lane_s0` in the band once the clones have removed
   the broadcast's buffer trees.
 
-Run `release-1.5` built it at NUM_CORES = 12 (`runs/release_1_5.rst`):
+Run `release-1.5r` built and signed it off from a clean checkout of
+292491d (`runs/release_1_5.rst`):
 
-| Command (run `release-1.5`) | Result |
+| Command (run `release-1.5r`) | Result |
 |---|---|
-| `git clone`, at 7dffd87, pulled as the record says; `make final NUM_CORES=12` | stages about two hours of their own (detailed routing 40 minutes); the sign-off of this database failed on one M1 spacing left by the router |
-| the same build, pulled to 45817d2; `make final NUM_CORES=12` | route repair: the NAND5xp2 on both nets mirrored in its site, six nets routed again, 0 violations (17 minutes); fill and final redone |
-| `signoff run signoff/hawkbit_tac.toml --record` | SIGNOFF PASS, 28 checks, `runs/signoff.csv` renewed (14 minutes) |
-| `signoff run signoff/hawkbit_tac.toml --release --out build/signoff/release` | SIGNOFF PASS, 29 checks, lock and record compared (17 of 17 figures); setup +30.8 ps, hold +7.8 ps (25 minutes beside the records and the hand-off) |
-| `make records NUM_CORES=12` | `records: all passed` (37 minutes): band 141.2 ps, latency 14, fanout 21 loads, SLVT 0.4%, utilization 58.2%, 1,360 hold buffers, 9,560 flops on 16 chains, shift with SDF at SS and FF, four-state reset |
-| `scripts/handoff.sh` as `make handoff` runs it, at four threads, `HANDOFF_RUN=release-1.5` | 28 views and the manifest (20 minutes); Liberty views with the 5% OCV PASS against the flat block in func and shift at SS, TT and FF, within 0.23 ps; the band record of the views passes |
+| `SIGNOFF_ARGS=--release make signoff NUM_CORES=12` | every stage from synthesis to GDS (105 minutes, 39 in detailed routing), the route repair mirroring one NAND5xp2 and routing six nets again; SIGNOFF PASS, 29 checks, lock and record compared (17 of 17 figures), setup +30.8 ps, hold +7.8 ps; `records: all passed`, band 141.2 ps, latency 14, fanout 21 loads, SLVT 0.4%, utilization 58.2%, 1,360 hold buffers, 9,560 flops on 16 chains, shift with SDF at SS and FF, four-state reset; exit 0 after 142 minutes |
+| `HANDOFF_RUN=release-1.5r make handoff NUM_CORES=12` | 28 views and the manifest from the signed-off database and its sign-off extraction (12 minutes); Liberty views with the 5% OCV PASS against the flat block in func and shift at SS, TT and FF, within 0.23 ps; the band record of the views passes |
 
 The table gives each target of the specification for release 1.5, from
-run `release-1.5` unless another source is named.
+run `release-1.5r` unless another source is named.
 
-| Target | Limit | Release 1.5 (`release-1.5`) | Source |
+| Target | Limit | Release 1.5 (`release-1.5r`) | Source |
 |---|---|---|---|
 | Four passes of a full window | at most 8,800 cycles | 8,484 | bench `test=workload` |
 | Correction latency | at most 18 cycles | 14 | bench `test=workload`, latency record |
@@ -260,16 +258,17 @@ redone when the content of its inputs changes. `place` and `cts` end with
 the band swap (`flow/scripts/band_vt.tcl`) and the leakage and area
 recovery (`flow/scripts/recover.tcl`). After detailed routing, the timing
 ECO (`flow/scripts/eco.tcl`, settings in `flow/eco.mk`) acts on the
-routed database with the sign-off extraction and writes `5_3_eco.odb`,
-on which the fill is placed; ECO and fill have keys of their own. The
-stages of run `release-1.5` took about two hours of their own on
-twelve threads (40 minutes in detailed routing, about 30 in the swap and
-recovery stages, 6 in the timing ECO), the sign-off command about 15
-minutes, and the records about an hour, most of it the SDF shift.
+routed database with the sign-off extraction and writes `5_3_eco.odb`.
+The route repair (`flow/scripts/route_repair.tcl`) then mends the
+router's last violations, if any, and the fill is placed on its result;
+ECO and fill have keys of their own. In
+run `release-1.5r` on twelve threads, the stages took 105 minutes (39 in
+detailed routing, 21 in the clock tree stage, 15 in the route repair),
+the sign-off command 10 and the records 28, most of it the SDF shift.
 `BAND_STAGE=5_1_grt make band NUM_CORES=12` records the band on any
 stage's database. Releases are built at NUM_CORES = 12, the Makefile's
 default, and release 1.5 was built with the count named on the command
-line (`make final NUM_CORES=12`). Placement and routing depend on the
+line (`make signoff NUM_CORES=12`). Placement and routing depend on the
 thread count, and a count named on make's command line enters the stage
 keys, so a rebuild must name it the same way.
 The lane reset unit test runs in CI (`make ci-unit`); the other unit
