@@ -240,8 +240,8 @@ testbench (the locked top-level testbench with `tb/hawkbit_tac_tb.patch`,
 applied to a copy by `make bench-source`), the model's own checks and the
 lane reset unit test, and beside them the flow through global placement
 with the floorplan, constraint and early sign-off checks. A run from a
-clean clone of 45817d2 with a new HOME took 18 minutes at four threads
-and low priority, beside the sign-off runs of `release-1.5`.
+clean clone of f07ae24 with an empty HOME took 13 minutes at the
+Makefile's twelve threads on an otherwise idle machine.
 
 `make signoff NUM_CORES=12` builds every stage from the committed files into
 `build/hawkbit_tac/` (synthesis, floorplan, placement, clock tree, global
