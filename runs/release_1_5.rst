@@ -517,8 +517,6 @@ line. The views delivered with release 1.5 are this run's.
   visits the whole block (17 minutes).
 * The OpenSTA fault in path expansion was not reduced to a small case.
   The ECO avoids path expansion instead.
-* CI was timed only beside layout runs: 18 minutes at four threads and
-  low priority, at 45817d2.
 * Carried over from release 1.4: a count 1 to 2 cycles late in pass 4
   still passes the bench, DR-17 (duplicated last gate), the word-0 leaf,
   the band at FF, why the tree put the erasure leaves early, and the
